@@ -12,28 +12,37 @@ proc port_budget {kind reference budget ports} {
   set_${kind}_delay {*}$reference -max $budget $ports
 }
 
+# in shift mode the tester drives and samples every functional port with 4 ns each way of its 10 ns shift clock,
+# and in the other modes each port takes its interface budget
+proc functional_budget {budget} {
+  if {$::constraints_mode eq "shift"} {
+    return 4000
+  }
+  return $budget
+}
+
 # index link
-port_budget input $core_reference 470 [get_ports {idx_valid idx_index[*] idx_mask[*] idx_restart[*] idx_topology[*] idx_first idx_last}]
-port_budget output $core_reference 470 [get_ports idx_ready]
+port_budget input $core_reference [functional_budget 470] [get_ports {idx_valid idx_index[*] idx_mask[*] idx_restart[*] idx_topology[*] idx_first idx_last}]
+port_budget output $core_reference [functional_budget 470] [get_ports idx_ready]
 
 # axi read
-port_budget input $core_reference 470 [get_ports {axi_arready axi_rvalid axi_rdata[*] axi_rid[*] axi_rresp[*] axi_rlast}]
-port_budget output $core_reference 510 [get_ports {axi_arvalid axi_araddr[*] axi_arid[*] axi_arlen[*] axi_arsize[*] axi_arburst[*] axi_rready}]
+port_budget input $core_reference [functional_budget 470] [get_ports {axi_arready axi_rvalid axi_rdata[*] axi_rid[*] axi_rresp[*] axi_rlast}]
+port_budget output $core_reference [functional_budget 510] [get_ports {axi_arvalid axi_araddr[*] axi_arid[*] axi_arlen[*] axi_arsize[*] axi_arburst[*] axi_rready}]
 
 # shader launch
-port_budget input $core_reference 380 [get_ports launch_ready]
-port_budget output $core_reference 380 [get_ports {launch_valid launch_data[*] launch_slot[*] launch_index[*] launch_group[*] launch_last}]
+port_budget input $core_reference [functional_budget 380] [get_ports launch_ready]
+port_budget output $core_reference [functional_budget 380] [get_ports {launch_valid launch_data[*] launch_slot[*] launch_index[*] launch_group[*] launch_last}]
 
 # setup
-port_budget input $core_reference 380 [get_ports setup_ready]
-port_budget output $core_reference 380 [get_ports {setup_valid setup_data[*]}]
+port_budget input $core_reference [functional_budget 380] [get_ports setup_ready]
+port_budget output $core_reference [functional_budget 380] [get_ports {setup_valid setup_data[*]}]
 
 # slot return
-port_budget input $core_reference 425 [get_ports ret_valid]
+port_budget input $core_reference [functional_budget 425] [get_ports ret_valid]
 
 # apb
-port_budget input $apb_reference 4000 [get_ports {apb_sel apb_enable apb_write apb_addr[*] apb_wdata[*] apb_strb[*] apb_prot[*]}]
-port_budget output $apb_reference 4000 [get_ports {apb_rdata[*] apb_ready apb_slverr}]
+port_budget input $apb_reference [functional_budget 4000] [get_ports {apb_sel apb_enable apb_write apb_addr[*] apb_wdata[*] apb_strb[*] apb_prot[*]}]
+port_budget output $apb_reference [functional_budget 4000] [get_ports {apb_rdata[*] apb_ready apb_slverr}]
 
 # scan chains
 # chains 0 to 14 shift on clk and chain 15 on pclk, and outside shift mode the ports take the index budget

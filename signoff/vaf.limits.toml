@@ -110,6 +110,37 @@ output_ns = [0.0, 4.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
 
+# in shift mode every functional port takes the tester's budget of the 10 ns shift clock
+[[timing.port]]
+name = ["idx_*", "apb_*", "axi_*", "launch_*", "setup_*", "ret_*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+# in functional mode the scan ports keep half the core period each way, so that chains
+# joined between engines at the top level still time at the core clock
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+# clocks, resets and test controls
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+# outline fixed at RTL freeze: 217.836 x 130.680 um, 47% starting utilization of the frozen netlist
+[[goal]]
+figure = "die_area_um2"
+min = 28466.0
+max = 28467.5
+
 # throughput and latency
 [[goal]]
 figure = "bench_miss_vertices_per_cycle"

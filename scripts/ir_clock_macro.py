@@ -235,6 +235,9 @@ def main():
     parser.add_argument("--maps", help="folder for VDD_drop.png and VSS_drop.png")
     parser.add_argument("--sources", help="power_sources.toml, to mark the feed points")
     parser.add_argument("--clock-tree", action="store_true", help="the design has a clock tree, so clock buffers must be found")
+    parser.add_argument("--site", nargs=2, type=float, metavar=("X", "Y"),
+                        help="a site, in um, around which the worst drops are reported too (the lost bump's)")
+    parser.add_argument("--radius", type=float, default=50.0, help="reach around --site, in um (one bump pitch)")
     parser.add_argument("--limit-pct", type=float, default=1.6)
     parser.add_argument("--supply", type=float, default=0.7)
     parser.add_argument("--lef", nargs="*", default=None)
@@ -262,6 +265,19 @@ def main():
         fail("--clock-tree is given, but no clock buffer is found on the clock nets")
 
     classes = {"clock buffer": buffers, "clock gate": gates, "macro": macros}
+    near = None
+    if args.site:
+        near = set()
+        for name, (master, x, y, orientation) in instances.items():
+            width, height = masters[master]["size"]
+            if orientation in ("E", "W", "FE", "FW"):
+                width, height = height, width
+            dx = max(x - args.site[0], 0.0, args.site[0] - (x + width))
+            dy = max(y - args.site[1], 0.0, args.site[1] - (y + height))
+            if (dx * dx + dy * dy) ** 0.5 <= args.radius:
+                near.add(name)
+        if not near:
+            fail(f"no instance within {args.radius} um of ({args.site[0]}, {args.site[1]})")
     limit = args.limit_pct / 100 * args.supply
     misses, summary, maps = 0, [], {}
     for net in ("VDD", "VSS"):
@@ -291,6 +307,16 @@ def main():
                 print(f"  over: {member} {100 * worst[member] / args.supply:.3f}%")
         print(f"{net} all instances: worst {100 * overall[2] / args.supply:.3f}% ({1e3 * overall[2]:.2f} mV) "
               f"at ({overall[0]:.1f}, {overall[1]:.1f})")
+        if near is not None:
+            where = f"within {args.radius:g} um of ({args.site[0]:g}, {args.site[1]:g})"
+            for label, members in [("all instances", near)] + list(classes.items()):
+                inside = [name for name in members if name in near]
+                if not inside:
+                    print(f"{net} {where}, {label}: none")
+                    continue
+                name = max(inside, key=lambda member: worst[member])
+                print(f"{net} {where}, {label}: {len(inside)}, worst {100 * worst[name] / args.supply:.3f}% "
+                      f"({1e3 * worst[name]:.2f} mV) at {name}")
 
     if args.maps:
         os.makedirs(args.maps, exist_ok=True)

@@ -19,6 +19,11 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# power and IR over the virus phase alone, between the markers that the virus run prints
+[power]
+from_ns = "virus_window_start_ns"
+to_ns = "virus_window_end_ns"
+
 # the kit's register files have a typical view only; these copies lack its power tables, so that power analysis
 # counts the specification's 3 mW for each instance
 [[macro]]

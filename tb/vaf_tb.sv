@@ -759,6 +759,8 @@ module vaf_tb;
     bit [39:0] base;
     longint unsigned start;
     int first_vertex;
+    realtime window_start_ns;
+    realtime window_end_ns;
     start_run(CORE_RESET_MIN + 4, 10);
     memory_alternating = 1;
     l2_order = 0;
@@ -778,10 +780,26 @@ module vaf_tb;
     end
     first_vertex = vertex_cycles.size();
     start = cycle;
+    window_start_ns = 0;
+    window_end_ns = 0;
+    // the power window: from the 64th vertex out, once every unit is busy, to the eighth vertex before the last
+    fork
+      begin
+        while (vertex_cycles.size() < first_vertex + 64) @(posedge clk);
+        window_start_ns = $realtime;
+        while (vertex_cycles.size() < first_vertex + values.size() - 8) @(posedge clk);
+        window_end_ns = $realtime;
+      end
+    join_none
     index_stream::push_draw(values, none, 0, 0, 1, 1, 0);
     wait_drained();
     $display("virus: %0d vertices from cycle %0d to %0d, %0.4f per cycle in the window", vertices_completed - first_vertex, start, cycle,
              model::window_rate(vertex_cycles, first_vertex + 64, vertex_cycles.size() - 8));
+    if (window_start_ns == 0 || window_end_ns <= window_start_ns) begin
+      fail("the virus window was not reached");
+    end
+    $display("FIGURE virus_window_start_ns %0.3f", window_start_ns);
+    $display("FIGURE virus_window_end_ns %0.3f", window_end_ns);
     final_checks();
   endtask
 

@@ -91,15 +91,39 @@ straps M7 VSS 0.544 $top_pitch [expr {$monitor_x + $top_pitch / 4.0}] -$reach $r
 # grid builder drops a wide strap that comes within 2 um of another net's, where the rules
 # ask 1 um at this width, and 2 um is the widest that M8 and M9 allow
 straps M8 VDD 1.0 $top_pitch [expr {$monitor_y - $top_pitch / 4.0}] -$reach $reach
-straps M8 VSS 1.0 $top_pitch [expr {$monitor_y + $top_pitch / 4.0}] -$reach $reach
 straps M9 VDD 1.0 $top_pitch [expr {$monitor_x - $top_pitch / 4.0}] -$reach $reach
 straps M9 VSS 1.0 $top_pitch [expr {$monitor_x + $top_pitch / 4.0}] -$reach $reach
 
-# the bump over the monitor carries its sense line, so VDD within one bump pitch of it
-# comes from the neighbouring VDD bumps, and M5 gets a VDD strap between its regular pairs
+# lost VDD bump
+# the bump over the monitor carries its sense line, so VDD around it comes from VDD bumps
+# 50 to 100 um away, while VSS has bumps on both sides of it. Within one bump pitch of
+# the site M5 and M7 get a VDD strap between their regular pairs, and in the southern
+# half of the die every second VSS strap on M8 is VDD.
 set m5_first [expr {$core_x0 + 0.3 + (0.12 + 0.072) / 2.0 + 1.35}]
 straps M5 VDD 0.12 2.7 $m5_first [expr {int(floor(($monitor_x - $bump_pitch - $m5_first) / 2.7))}] \
   [expr {int(floor(($monitor_x + $bump_pitch - $m5_first) / 2.7))}]
+set pitches [expr {int($bump_pitch / $top_pitch)}]
+straps M7 VDD 0.544 $top_pitch [expr {$monitor_x + $top_pitch / 2.0}] -$pitches [expr {$pitches - 1}]
+set vss_centre [expr {$monitor_y + $top_pitch / 4.0}]
+set north [expr {int(ceil(($bump_pitch / 2.0 - $top_pitch / 4.0) / $top_pitch))}]
+straps M8 VSS 1.0 $top_pitch $vss_centre $north $reach
+straps M8 VSS 1.0 [expr {2 * $top_pitch}] $vss_centre -$reach [expr {($north - 1) / 2}]
+straps M8 VDD 1.0 [expr {2 * $top_pitch}] [expr {$vss_centre + $top_pitch}] -$reach [expr {($north - 2) / 2}]
+
+# row ends beside the macros
+# rows start about 2.2 um from each macro, up to a pitch short of the next M5 pair, and
+# their thin rails feed a cell at the row end poorly (the tree puts a buffer at each
+# macro's clock pin), so each side of a macro gets an M5 pair inside the rows
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach side [list [expr {[ord::dbu_to_microns [$box xMin]] - 2.6}] [expr {[ord::dbu_to_microns [$box xMax]] + 2.6}]] {
+    straps M5 VDD 0.12 2.7 [expr {$side - 0.096}] 0 0
+    straps M5 VSS 0.12 2.7 [expr {$side + 0.096}] 0 0
+  }
+}
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -48,9 +48,13 @@ ci:
 	scripts/ci.sh bench synth place equiv-placed early check-floorplan
 
 # every level from a clean checkout to the hand-off views, then the whole sign-off and the project's own checks
+# SIGNOFF_FLAGS may add --record or --release
+SIGNOFF_FLAGS ?=
+
 signoff: views $(MACRO_VIEWS) $(PNR_DIR)/final.gds
-	signoff run $(CONFIG) -j 8 --out $(BUILD)/signoff/vaf
+	signoff run $(CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/vaf
 	$(MAKE) checks checks-final
 	python3 scripts/ir_clock_macro.py --def $(PNR_DIR)/final.def --voltages $(BUILD)/signoff/vaf/ir \
-	  --activity "sign-off power workload test=virus" --sources $(PNR_DIR)/power_sources.toml \
+	  --activity "sign-off virus window" --sources $(PNR_DIR)/power_sources.toml \
+	  --site $$(sed -n 's/^monitor keep-out: centre //p' $(PNR_DIR)/1_floorplan.log) \
 	  --clock-tree --maps $(BUILD)/signoff/ir_maps

@@ -1,14 +1,14 @@
-run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
-place-01,place,-3700.6,-5067.0,,9,,14408,76786
-place-02,place,-3737.1,-5864.7,0.0,,,14509,77943
-place-03,place,-3742.7,-5341.6,0.0,9,,14617,78139
-place-04,place,-3823.4,-5159.1,0.0,12,,14664,78256
-synth-01,synthesis,0.0,0.0,,,,13012,69203
-cts-01,cts,8.7,0.0,6.2,,,15154,80584
+run,stage,setup_func_ss_ps,setup_shift_ss_ps,hold_ps,overflow,drc,area_um2,cells
+place-01,place,8.0,,,9,,14408,76786
+place-02,place,7.2,,0.0,,,14509,77943
+place-03,place,27.8,,0.0,9,,14617,78139
+place-04,place,38.3,,0.0,12,,14664,78256
+synth-01,synthesis,0.0,,,,,13012,69203
+cts-01,cts,8.7,,6.2,,,15154,80584
 route-01,route,,,,4,,,
-route-02,route,18.2,0.0,3.7,24,11,15265,81839
-route-03,finish,28.2,0.0,8.1,8,0,14730,78286
-ir-01,place,62.7,0.0,0.0,15,,14801,78675
-ir-02,place,57.6,0.0,0.0,14,,14811,78681
-signoff-01,signoff,27.6,0.0,4.1,,0,14614,74316
-signoff-02,signoff,48.4,0.0,6.7,8,0,14631,74146
+route-02,route,18.2,,3.7,24,11,15265,81839
+route-03,finish,28.2,,8.1,8,0,14730,78286
+ir-01,place,62.7,,0.0,15,,14801,78675
+ir-02,place,57.6,,0.0,14,,14811,78681
+signoff-01,signoff,27.6,788.5,4.1,,0,14614,74316
+signoff-02,signoff,48.4,784.9,6.7,8,0,14631,74146

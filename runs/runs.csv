@@ -12,3 +12,5 @@ ir-01,place,62.7,,0.0,15,,14801,78675
 ir-02,place,57.6,,0.0,14,,14811,78681
 signoff-01,signoff,27.6,788.5,4.1,,0,14614,74316
 signoff-02,signoff,48.4,784.9,6.7,8,0,14631,74146
+route-04,finish,22.0,,8.1,13,0,14731,78277
+signoff-03,signoff,27.2,783.9,5.8,13,0,14610,74136

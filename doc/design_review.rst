@@ -6,8 +6,9 @@ The plan was reviewed against the requirements before design work began, with
 every finding shown by a failing case. Cases 10 to 15 come from a second
 review and are resolved in the interface specification. Cases 16 to 18 were
 found when the units first ran together in the testbench, and case 19 in the
-trial synthesis. Run names are those of the testbench (``+test=`` and the
-name), of the synthesis run synth-01 and of the placement runs.
+trial synthesis. A covering run is either a run of the testbench
+(``+test=`` and its name) or a flow or sign-off run with a record in the run
+table (synth-01, place-01, place-03, signoff-01).
 
 .. list-table::
    :header-rows: 1
@@ -70,8 +71,9 @@ name), of the synthesis run synth-01 and of the placement runs.
        the newest entry that used it, a use through a last-line register
        included, and while a last-line register holds it. A scan frees it
        after that.
-     - ``backpressure`` with pauses of 100 cycles in the index source, the
-       line buffer assertion that a line read for extraction is in use
+     - ``backpressure`` with pauses of 100 cycles in the index source and
+       lines reused over several epochs while launch stops, the line buffer
+       assertion that a line read for extraction is in use
    * - 6
      - Core reset alone with 100 reads outstanding. After the reset the first
        misses reused ID 0 and took the old beats of ID 0 as their data.
@@ -107,8 +109,10 @@ name), of the synthesis run synth-01 and of the placement runs.
        counted about 90 mW for the ten macros instead of 30 mW.
      - minor
      - Sign-off reads macro views derived at build time with their power
-       tables removed, so each macro counts exactly 3 mW.
-     - sign-off power report, 30 mW of macro power
+       tables removed, so each macro counts the 3 mW of the specification
+       and not its clock-pin energy.
+     - signoff-01, whose power check counted 30.2 mW in the ten macros on
+       the ``virus`` run
    * - 10
      - A draw reads a buffer, software rewrites it, and the next draw starts
        with the same addresses. The fetch generator coalesced the new draw's
@@ -203,8 +207,9 @@ name), of the synthesis run synth-01 and of the placement runs.
        them at 47%.
      - minor
      - ``SLOTS`` is 24, the value nearest the plan. The outline is derived
-       from the synthesized area, 219.89 x 132.03 um at 47.0%.
-     - synth-01, place-01, place-03
+       from the synthesized area at 47%, 219.89 x 132.03 um for the netlist
+       of place-03, and was fixed at RTL freeze at 217.836 x 130.680 um.
+     - synth-01, place-01, place-03, and the die of signoff-01
 
 Found sound in the first review: the 27 bits needed on the setup port, the
 512-bit launch beat, a reorder buffer entry within 128 bits, the macros'

@@ -889,6 +889,23 @@ port registers' own clock arrival to differ from the mean. The
 drives every synchronous reset of the domain, so the port gates are kept on
 their own branch of the reset tree.
 
+``launch_ready`` is the exception to the rule that every port is registered at
+the edge. It is used in the cycle it arrives: it decides whether the launch
+output register (553 bits of data and sideband) loads, and since each
+converter stage holds its group while the next one is full, it also reaches the
+clock gate enables of both converter stages and ``group_ready`` of extraction.
+A register at the port would see a stall of the shader one cycle late, so the
+launch output register would need a skid buffer of one launch beat beside it,
+a ``vaf_skid`` of 553 bits with a multiplexer in front of the port register, at
+the east edge where the 590 pins already lie. The converter stages already
+hold every group that a stall stops, and the direct path fits the 533 ps
+inside budget with a buffer tree of about four levels, so no slice is added.
+No output depends on ``launch_ready`` in the same cycle, because
+``launch_valid`` comes from a register. ``axi_arready`` and ``setup_ready`` are
+used in the same way, but each loads only its own output slice. In run
+signoff-03 the worst path from ``launch_ready`` has a setup slack of +159.2 ps
+at SS and a hold slack of +9.7 ps at FF.
+
 Placement
 ---------
 
@@ -1136,24 +1153,37 @@ selected with ``+test=`` and its name. The testbench runs at the default
      - every index misses, sequential, ``ATTR_COUNT`` 4, four FP32 x1
        attributes at stride 16 and offsets 0, 4, 8, 12 from one base, bases
        0, 4, 8 and 12 modulo 16 each in a draw of 256 vertices with its own
-       window, L = 32, credits returned R = 8 cycles after each token
+       window (vertices 64 to 248), L = 32, credits returned R = 8 cycles
+       after each token, a failure below 1.0 at any base
      - ``FIGURE miss_vertices_per_cycle`` (lowest window)
    * - ``hits``
      - ``ATTR_COUNT`` 2, for lists, strips and fans a warm-up of
        ``SLOTS`` - ``RELEASE_AHEAD`` indices, drained, then every index
-       hits with setup ready, then hits with holes, restarts and gaps
+       hits with setup ready, then hits with holes, restarts and gaps. Then,
+       after a core reset of the minimum length, at ``RELEASE_AHEAD`` 20
+       and 4, the first ``SLOTS`` - ``RELEASE_AHEAD`` misses of a draw,
+       led by a beat of 0 to 3 misses so that each slot from 3 up is taken
+       at every miss position of a beat, and four times as many hits on
+       them with holes and restarts. A launch in any hit phase fails, and
+       so does a triangle of the all-hit draws that takes more than 9
+       cycles.
      - ``FIGURE hit_triangles_per_cycle`` (lowest topology),
        ``FIGURE hit_latency_cycles`` (worst triangle)
    * - ``virus``
      - 1,600 misses on scrambled indices that never repeat, four attributes
-       of four formats in one 64-byte line per vertex, line data
-       alternating 0x55 and 0xAA, the power and IR workload
-     -
+       (FP32, FP16, UNORM16 and SNORM8, four components each) in one
+       64-byte line per vertex, line data alternating 0x55 and 0xAA from
+       vertex to vertex, L = 32, the power and IR workload
+     - ``FIGURE virus_window_start_ns`` and ``virus_window_end_ns``, the
+       power window from the 64th launched vertex to the eighth before the
+       last
    * - ``formats``
      - every type and component count at offsets that cross lines, strides
        0 to 2048, bases that wrap at 2\ :sup:`40`, FP16 subnormals,
        infinities and NaNs, ``ATTR_COUNT`` 1, 3, 5, 13 and 16, packed
-       3 x FP32 at stride 12, lines out of order
+       3 x FP32 at stride 12, lines out of order, and draws with the top
+       bits of every descriptor field and of the index set, on line data
+       that depends on every address bit
      -
    * - ``topology``
      - lists, strips, fans and topology 3 with holes and restarts, one-beat
@@ -1163,21 +1193,31 @@ selected with ``+test=`` and its name. The testbench runs at the default
        draw left open, extreme indices, long draws with hits and releases
      -
    * - ``backpressure``
-     - ``ATTR_COUNT`` 5, phases with random ``launch_ready``,
-       ``setup_ready`` and ``axi_arready``, pauses of 100 cycles in the index
-       source, all together with interleaved R beats, and long holds of
-       launch and setup
+     - ``ATTR_COUNT`` 5, credits returned 1 to R cycles after each token,
+       phases with random ``launch_ready``, ``setup_ready`` and
+       ``axi_arready`` (low for the first 80 cycles), pauses of 100 cycles in
+       the index source, all together with interleaved R beats at L = 10 to
+       100, and holds of launch (300 cycles) and setup (500 cycles). Then
+       ``ATTR_COUNT`` 16 with descriptors that share lines, and in the last
+       draw reserved types, while launch stops for 250 cycles again and
+       again, so that lines are reused over several epochs.
      -
    * - ``rchannel``
-     - R beats interleaved across IDs and whole lines out of order,
-       ``rresp`` 2 and 3 on either beat, ``STATUS.axi_error``, the error
-       address and its clear
+     - R beats interleaved across IDs with gaps and whole lines out of
+       order at L = 10 to 150, ``rresp`` 2 and 3 on either beat,
+       ``STATUS.axi_error``, the error address, its clear (a write of 1 to
+       bit 0 leaves it set) and errors again after the clear, then
+       descriptors of different groups that read the same lines, with pauses
+       in the index source
      -
    * - ``apb``
-     - reset values, field widths and reserved bits, strobes with the range
+     - reset values, every descriptor field, ``ATTR_COUNT`` and
+       ``RELEASE_AHEAD`` written and read back as a value and then its
+       complement, field widths and reserved bits, strobes with the range
        checked after them, out-of-range writes, read-only and unmapped
-       addresses, address bits [1:0], accesses during traffic,
-       ``RELEASE_AHEAD`` 4 and ``SLOTS`` - 4 with hit draws
+       addresses, address bits [1:0], accesses during traffic, and after a
+       core reset of the minimum length ``RELEASE_AHEAD`` 4 and
+       ``SLOTS`` - 4 with hit draws
      -
    * - ``draws``
      - ``STATUS.busy`` with launches held, memory changed between draws at
@@ -1187,28 +1227,35 @@ selected with ``+test=`` and its name. The testbench runs at the default
      -
    * - ``credits``
      - a strip restarted every two indices (tokens and no triangles) at
-       L = 150 to 200, fans, strips and split list triangles longer than
-       ``SLOTS`` that hit the oldest live vertices at ``RELEASE_AHEAD`` 20, 4
-       and ``SLOTS`` - 4, credits returned R = 8 cycles after each token
+       L = 150 to 200, then draws of 70 indices as fans, strips and split
+       list triangles that hit the oldest live vertices at
+       ``RELEASE_AHEAD`` 20, 4 and ``SLOTS`` - 4 and L = 60 to 100, credits
+       returned R = 8 cycles after each token
      -
    * - ``resets``
-     - each reset alone and both together at the minimum length in mid
-       traffic, with reads and tokens outstanding, an APB access that starts
-       in core reset, an access in the first cycle after each reset, and a
-       longer core reset that cuts an APB write
+     - both resets at the minimum length from power-up, then each reset
+       alone and both together at the minimum length in mid traffic with
+       setup ready half the time, with reads and tokens outstanding, an APB
+       access that starts in core reset, a draw waiting on the index port
+       through the core reset, an access in the first cycle after each
+       reset, and a core reset of twice the minimum length that cuts an APB
+       write
      -
    * - ``reset_sweep``
      - ``presetn`` alone, ``rst_n`` alone and both asserted at the minimum
-       length in each ``pclk`` cycle of an APB write, then a read in the
-       first cycle after the reset
+       length in each ``pclk`` cycle of an APB write and in the two cycles
+       after it, at three phases against ``pclk``, then a read in the first
+       cycle after the reset
      -
 
 Every run checks that no handshake output is high on an edge that resets its
 logic. The rate figures are measured over a steady window after the pipeline
 has filled, so a design that never stalls reads exactly 1.0. The RTL carries
 assertions on one tag match per lane, the released count, no valid tag on a
-released slot, the setup queue and token buffer bounds, the credit counts, and
-on the line buffer that a line read for extraction has arrived and is in use.
+released slot, the misses waiting for launch, the setup queue and token buffer
+bounds, the credit counts, and on the line buffer that an R beat is written
+only into a line in use that has not arrived, and that a line read for
+extraction has arrived and is in use.
 
 The project's own scripts also run a scan shift simulation through every
 chain, a short four-state simulation in which no control output is unknown

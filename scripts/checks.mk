@@ -9,11 +9,16 @@ ROUTED_DATABASE ?= $(PNR_DIR)/5_2_route.odb
 CHECK_TIMEOUT := timeout 1800
 
 .PHONY: checks checks-final check-scan-placed check-scan-final check-control-x check-clock-skew \
-  check-slvt-synth check-slvt-final check-utilization utilization-place utilization-route check-bad-inputs
+  check-slvt-synth check-slvt-final check-utilization utilization-place utilization-route check-bad-inputs \
+  check-pin-map
 
 # before routing, and on the final layout
 checks: check-scan-placed check-control-x check-slvt-synth check-utilization utilization-place
-checks-final: check-scan-final check-clock-skew check-slvt-final utilization-route
+checks-final: check-scan-final check-clock-skew check-slvt-final utilization-route check-pin-map
+
+# the pin map of the integration notes against the routed pins
+check-pin-map: $(PNR_DIR)/final.def
+	python3 scripts/pin_map.py $< --check -o doc/pin_map.rst
 
 # netlist with the stitched chains, written from the placed DEF
 $(CHECKS_DIR)/3_place.v: scripts/def_netlist.tcl $(FLOW_SETUP) $(PNR_DIR)/3_place.def

@@ -1,0 +1,510 @@
+======================
+vaf integration notes
+======================
+
+``vaf`` is the vertex attribute fetch and post-transform cache of one geometry
+engine. The GPU places eight copies of it as a hard macro, one in each engine.
+The block is a flat ASAP7 layout of 217.836 x 130.680 um with its signal pins on
+the die edge, signal wiring on M1 to M7 and its own power grid on M8 and M9,
+which the GPU feeds from bumps directly above it. It runs on two asynchronous
+clocks, ``clk`` at 943 ps (1.06 GHz) for the core and ``pclk`` at 10 ns for the
+APB4 configuration port. What is seen at the ports and registers is specified
+in the vaf interface specification. This document gives what the GPU level
+needs to place, connect, time, test and power the copies.
+
+Figures from layout and sign-off name the sign-off run that made them (run
+record signoff-03). Figures marked (estimate) rest on the
+register file macros, whose timing view is typical-only and whose power is an
+assumed 3 mW each.
+
+Hand-off views
+==============
+
+``make views`` builds every view from the routed layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - View
+     - Use at the GPU level
+   * - LEF abstract
+     - outline, signal pins, the obstruction of M1 to M7, the VDD and VSS
+       pins of the M8 and M9 grid, the monitor keep-out and its sense-line
+       opening
+   * - Liberty, one per corner (SS, TT, FF)
+     - timing model of the functional mode for placement and timing of the
+       GPU with the block as a cell
+   * - Routed netlist
+     - flat timing and gate-level simulation
+   * - SPEF, one per corner
+     - parasitics of the routed netlist for flat timing
+   * - SDC, one per mode (``func``, ``shift``)
+     - the constraints that the block was signed off with
+   * - GDS
+     - merged layout for the GPU's GDS merge, DRC and LVS. The register file
+       macros are empty cells in it, because the kit has no layout for them.
+
+The Liberty models hold no driver on the inputs, because the GPU brings its
+own. The ``shift`` mode is timed flat from the routed netlist, its SPEF and the
+``shift`` SDC.
+
+Pins
+====
+
+Every signal pin lies on the die edge, on M4 or M6 on the west and east edges
+and on M5 or M7 on the north and south edges. The table gives each port or bus,
+with its side, layers and the range of its pin centres along the edge, in um
+from the south-west corner of an upright copy (y on the west and east edges, x
+on the north and south edges). In a mirrored copy the west and east sides swap,
+and a north or south pin at x moves to 217.836 - x.
+
+.. include:: pin_map.rst
+
+A few pins carry no function:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Pins
+     - State
+   * - ``apb_addr[1:0]``, ``apb_prot[2:0]``, ``axi_rresp[0]``
+     - inputs that the block does not read
+   * - ``axi_araddr[5:0]``, ``setup_data[31:27]``
+     - always 0
+   * - ``axi_arlen``, ``axi_arsize``, ``axi_arburst``
+     - always 1, 5 and 1 (two 32-byte INCR beats)
+
+The unread inputs may be tied to either level. The signals of the AXI read
+address channel that the block has no port for (lock, cache, protection,
+quality, region) are tied at the GPU level.
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 35 35
+
+   * - Clock
+     - Pin
+     - Mode ``func``
+     - Mode ``shift``
+   * - ``clk``
+     - south edge
+     - 943 ps (1.06 GHz)
+     - 10 ns
+   * - ``pclk``
+     - west edge, among the APB pins
+     - 10 ns, asynchronous to ``clk``
+     - 10 ns, asynchronous to ``clk``
+
+The two clocks have no phase relation, and every path between them ends on a
+two-flop synchronizer or on data that the four-phase APB handshake holds
+still. These paths lie inside the block. Flat timing at the GPU level must
+bound them to one core period without a hold check, as the block's SDC does.
+Uncertainty is 30 ps for setup and 8 ps for hold on both clocks, with a 5%
+on-chip variation derate on cells and wires and 10% on the register file
+macros.
+
+The block's clock tree is balanced inside the block. In signoff-03 its mean
+latency from the ``clk`` pin to the registers was 210.0 ps at SS, 155.2 ps at
+TT and 125.5 ps at FF, and 83.6 ps, 62.0 ps and 49.7 ps from ``pclk``. The
+skew of ``clk`` at the registers was 25.5 ps, and the port registers lay
+within 12.0 ps of the mean.
+
+Resets
+======
+
+``rst_n`` resets the core domain and ``presetn`` the APB domain. Both are
+asynchronous and active low. Each pin passes through a two-flop synchronizer of
+its own domain, so a domain enters and leaves reset on a clock edge, and every
+flop of the domain has a synchronous reset. Both clocks must therefore run
+while their resets are asserted.
+
+At power-up the GPU asserts both resets with both clocks running, holds each
+for at least its minimum length, and may release them in either order. The
+domain's reset rises after the second edge that samples its pin low and falls
+after the second edge that samples it high, and the domain runs from the next
+edge on. An APB access that starts while the core is in reset waits with
+``apb_ready`` low until the core has left reset.
+
+.. list-table:: Minimum reset lengths
+   :header-rows: 1
+   :widths: 16 22 62
+
+   * - Pin
+     - Low for at least
+     - Reason
+   * - ``rst_n``
+     - 34 ``clk`` cycles
+     - three ``pclk`` periods and two ``clk`` cycles, so that a request that
+       the APB side holds at power-up is withdrawn before the core leaves
+       reset
+   * - ``presetn``
+     - 3 ``pclk`` cycles
+     - the two-flop synchronizer and one cycle for a metastable first sample
+
+``rst_n`` is also the reset of the AXI read, shader launch, setup and slot
+return links. The L2 port, shader launch and setup logic of the engine must
+drop every outstanding read, launch, token and credit with it: no R beat for a
+read issued before the reset, and no ``ret_valid`` credit for a token sent
+before it, may reach the block after the reset. Each reset alone and both
+together are described in the interface specification, section Resets.
+
+Each handshake output is ANDed with its domain's synchronized reset after its
+port register, so no transfer completes on an edge that resets the logic
+behind it. While a domain is in reset its outputs are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 58
+
+   * - Output
+     - While its domain is in reset
+   * - ``idx_ready``, ``axi_arvalid``, ``axi_rready``, ``launch_valid``,
+       ``setup_valid``
+     - 0 (core reset)
+   * - ``axi_araddr[39:6]``, ``axi_arid``, ``launch_data``, ``launch_slot``,
+       ``launch_index``, ``launch_group``, ``launch_last``,
+       ``setup_data[26:0]``
+     - hold their last value, undefined after power-up, and qualified by
+       their valid
+   * - ``axi_araddr[5:0]``, ``axi_arlen``, ``axi_arsize``, ``axi_arburst``,
+       ``setup_data[31:27]``
+     - their constant values
+   * - ``apb_ready``
+     - 0 (APB reset), and low for an access that waits on a core reset
+   * - ``apb_rdata``, ``apb_slverr``
+     - 0 from the edge after ``apb_ready`` falls (APB reset)
+   * - ``scan_out``
+     - the inverted output of the last flop of each chain, in every mode
+
+In ``test_mode`` the synchronizers are bypassed and each domain's reset
+follows its pin directly.
+
+Timing
+======
+
+The GPU times each copy with the Liberty model of each corner, or flat with the
+routed netlist and the SPEF of that corner. Sign-off timed setup and hold at
+all three corners. The specification sets the core clock target at SS and asks
+for hold at FF as well.
+
+.. list-table:: Corners
+   :header-rows: 1
+   :widths: 10 30 28 32
+
+   * - Corner
+     - Kit's operating conditions
+     - Process, supply, temperature
+     - Use
+   * - SS
+     - ``PVT_0P63V_100C``
+     - slow, 0.63 V, 100 C
+     - setup and hold
+   * - TT
+     - ``PVT_0P7V_25C``
+     - typical, 0.7 V, 25 C
+     - hold, clock slew, power and IR drop
+   * - FF
+     - ``PVT_0P77V_0C``
+     - fast, 0.77 V, 0 C
+     - hold
+
+The kit's corner names are those of the ASAP7 NLDM libraries (``SS``, ``TT``
+and ``FF`` in their file names). The register file macros (``fakeregfile_128x64``
+and ``fakeregfile_64x64``) have a typical view only, which every corner reads
+with the 10% derate, so paths into or out of them are estimates at SS and FF.
+
+Every port is timed against a budget outside the block, counted from the mean
+clock arrival at the block's registers. The GPU must therefore clock the
+partner registers of each port at the same time as the block's registers, with
+the block's insertion delay above taken into account. The minimum delay outside
+is 0 on every port. Every input is driven by ``BUFx4_ASAP7_75t_L`` and every
+output loaded with 10 fF in sign-off.
+
+.. list-table:: Port budgets outside the block (ps)
+   :header-rows: 1
+   :widths: 44 12 22 22
+
+   * - Ports
+     - Clock
+     - Mode ``func``
+     - Mode ``shift``
+   * - ``idx_*`` inputs, ``idx_ready``
+     - ``clk``
+     - 470
+     - 4,000
+   * - ``axi_arready``, ``axi_r*`` inputs
+     - ``clk``
+     - 470
+     - 4,000
+   * - ``axi_ar*`` outputs, ``axi_rready``
+     - ``clk``
+     - 510
+     - 4,000
+   * - ``launch_*``, ``launch_ready``
+     - ``clk``
+     - 380
+     - 4,000
+   * - ``setup_*``, ``setup_ready``
+     - ``clk``
+     - 380
+     - 4,000
+   * - ``ret_valid``
+     - ``clk``
+     - 425
+     - 4,000
+   * - ``apb_*``
+     - ``pclk``
+     - 4,000
+     - 4,000
+   * - ``scan_in[14:0]``, ``scan_out[14:0]``
+     - ``clk``
+     - 470
+     - 4,000
+   * - ``scan_in[15]``, ``scan_out[15]``
+     - ``pclk``
+     - 470
+     - 4,000
+   * - ``rst_n``, ``presetn``
+     - none
+     - 943 to the synchronizers, no hold
+     - held at 1
+   * - ``test_mode``, ``scan_en``
+     - none
+     - held at 0
+     - held at 1
+
+Every port is registered at the edge except the ready inputs of the three
+output links (``axi_arready``, ``launch_ready``, ``setup_ready``), which load
+their output registers in the cycle they arrive. ``launch_ready`` goes
+furthest, through the converter's three stages. No output depends on an input
+in the same cycle.
+
+.. list-table:: Block figures, signoff-03
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Figure
+     - Value
+   * - Worst setup slack, ``func``, SS
+     - +27.2 ps
+   * - Worst hold slack, ``func``, FF
+     - +5.8 ps, at a register file write-data pin (estimate)
+   * - ``clk`` skew at the registers
+     - 25.5 ps
+   * - Port registers, farthest from the mean arrival
+     - 12.0 ps
+   * - Clock slew at the registers, TT
+     - 33.5 ps
+
+Scan
+====
+
+Every flop is on one of 16 scan chains. Chains 0 to 14 shift on ``clk`` and
+chain 15 on ``pclk``. Each chain's ``scan_in`` and ``scan_out`` pins lie side by
+side on the south edge, the ``clk`` chains from west to east in the order of
+the strips they run through and chain 15 at the west end. The chain lengths
+below are those of the layout signed off in signoff-03, as its placement stage
+stitched them.
+
+.. list-table:: Chains
+   :header-rows: 1
+   :widths: 30 15 20 35
+
+   * - Chains
+     - Clock
+     - Flops each
+     - Output
+   * - 0, 5, 10
+     - ``clk``
+     - 1,023
+     - inverted
+   * - 1 to 4, 6 to 9, 11 to 14
+     - ``clk``
+     - 1,024
+     - not inverted
+   * - 15
+     - ``pclk``
+     - 90
+     - not inverted
+
+The chains hold 15,447 flops. A ``clk`` chain loads in 10.24 us at the 10 ns
+shift clock. The ASAP7 scan flop (SDFH) has only an inverted output, so every
+stage inverts and a chain with an odd number of flops delivers its input
+inverted. The pattern generator must take each flop's polarity from the routed
+netlist.
+
+.. list-table:: Test controls
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Resets
+   * - ``func``
+     - 0
+     - 0
+     - functional
+   * - ``shift``
+     - 1
+     - 1
+     - ``rst_n`` and ``presetn`` held at 1
+
+``scan_en`` selects the scan inputs of every flop and is also the test enable
+of every clock gate. ``test_mode`` bypasses the reset synchronizers. These two
+modes are the ones signed off, and the capture cycle of a scan test
+(``test_mode`` 1, ``scan_en`` 0) is not timed as a mode of its own.
+
+In the ``shift`` mode every functional port has 4.0 ns each way of the 10 ns
+shift clock, as the tester drives and samples it. In the ``func`` mode the
+scan ports keep 470 ps each way, so that chains joined from one engine to the
+next at the GPU level still time at the core clock. A ``clk`` chain may be
+joined only to a ``clk`` chain of another copy, and chain 15 only to chain 15.
+
+Power
+=====
+
+The grid on M8 and M9 is fed from a VDD and VSS bump array of 50 um pitch. The
+block has eight bump sites on a 50 um grid centred on its die, each for a
+16 um pad that lands on the M9 straps of its own rail. The sites assume that
+the GPU's bump array is a checkerboard of VDD and VSS.
+
+.. list-table:: Bump sites of an upright copy (um)
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - y \\ x
+     - 33.92
+     - 83.92
+     - 133.92
+     - 183.92
+   * - 90.34
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+   * - 40.34
+     - VSS
+     - monitor sense line
+     - VSS
+     - VDD
+
+The site at (83.92, 40.34) would be a VDD site, but its bump carries the sense
+line of the GPU's process monitor and no supply, so VDD has three feeds. The
+monitor keep-out is 15 x 15 um centred under that site (x 76.418 to 91.418,
+y 32.840 to 47.840) and is closed to the block's cells and its wiring on M1 to
+M4. A 3 x 3 um opening over its centre (x 82.418 to 85.418, y 38.840 to
+41.840) is free of every wire and strap on M5 to M9, for the sense line from
+the bump down to the monitor. In a mirrored copy the keep-out and the opening
+lie at x 126.418 to 141.418 and 132.418 to 135.418, under the site at x 133.92.
+
+.. list-table:: Power and IR drop
+   :header-rows: 1
+   :widths: 52 30 18
+
+   * - Figure
+     - Value
+     - Run
+   * - Power in the virus window, TT (estimate)
+     - 54.0 mW, about 77 mA per rail at 0.7 V
+     - signoff-03
+   * - Of that, the ten register file macros (estimate)
+     - 30.2 mW
+     - signoff-03
+   * - Static drop from the block's bumps to its cells, virus window (estimate)
+     - VDD 1.32% (9.2 mV), VSS 1.54% (10.7 mV)
+     - signoff-03
+   * - The same at 1.25 times virus power (estimate)
+     - VDD 1.65%, VSS 1.92%
+     - signoff-03
+   * - Worst clock cell or macro, virus window (estimate)
+     - VDD 1.32%, VSS 1.54%, both at macro clock buffers
+     - signoff-03
+
+The power figure is averaged over the virus window, the steady phase of the
+virus run between the markers that its testbench prints (1,311 to 4,193 ns of
+the gate-level run). The macros are taken as 3 mW each at full rate, 30 mW for
+the ten, and the rest is the standard cells and clock tree.
+
+The specification allows 3% static drop per rail at 1.25 times the power-virus
+power, and the drops of the block and the GPU level add. With the block's own
+share above, the GPU level has 1.35% on VDD (9.4 mV) and 1.08% on VSS
+(7.6 mV) of 0.7 V from the package to the block's bumps at 1.25 times virus
+power (estimate). At clock buffers, clock gates and macros the limit is 2%. In
+signoff-03 the worst of these are the clock buffers at the clock pins of line
+buffer macros 3 (VDD, at 170.96, 125.55) and 2 (VSS, at 141.32, 125.82), which
+read 1.65% and 1.92% at 1.25 times virus power. The GPU level therefore has
+0.35% on VDD and 0.08% on VSS left at those cells, and its own drop to the
+block's bumps near the north edge must stay within that.
+
+Placement of the copies
+=======================
+
+Orientations
+------------
+
+A copy is placed upright (R0, DEF ``N``) or mirrored about the y axis (MY, DEF
+``FN``). A mirrored copy has its launch, setup and slot return pins on the west
+edge and its index and APB pins on the east edge. Any other orientation takes
+the AXI pins off the north edge, and MX and R180 also move the monitor keep-out
+into the northern half, so none is allowed.
+
+The pins lie on the kit's tracks (M4 and M5 at a 0.048 um pitch from 0.012 um,
+M6 and M7 at 0.064 um from 0.016 um). An upright copy keeps every pin on track
+when its origin lies on a 0.192 um grid in x and y. A mirrored copy keeps its
+west and east pins on track with y on that grid, and its M5 pins with x at
+0.060 um or 0.108 um plus a multiple of 0.192 um. No x puts both its M5 and its
+M7 pins on track. With the M5 pins on track the 43 M7 pins lie 8 nm off
+their tracks, inside their 32 nm width, and the GPU's router must reach them
+there. This has not been tried.
+
+Spacing
+-------
+
+Every copy must sit with its bump sites on bumps of the rail that the table
+above names for it. For a checkerboard array the origins of two copies
+therefore differ by whole bump pitches in x and in y, and the two pitch counts
+add up to an even number for two copies of the same orientation and to an odd
+number for an upright and a mirrored copy, because mirroring swaps the rails of
+the sites. With no offset along the other axis this gives:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 20 20
+
+   * - Neighbour
+     - Orientation
+     - Origin pitch
+     - Gap
+   * - east or west
+     - same
+     - 300 um
+     - 82.16 um
+   * - east or west
+     - mirrored
+     - 250 um
+     - 32.16 um
+   * - north or south
+     - same
+     - 200 um
+     - 69.32 um
+   * - north or south
+     - mirrored
+     - 150 um
+     - 19.32 um
+
+The gap also carries the GPU's wiring to the pins that face it.
+
+Above the block
+---------------
+
+The GPU routes no signal over a copy. M1 to M7 inside the outline belong to
+the block, apart from the monitor keep-out on M1 to M4 and the sense-line
+opening on M5 to M9. M8 and M9 carry the block's grid, given in the LEF
+abstract as the shapes of its VDD and VSS pins, and the GPU draws no straps of
+its own there. The bumps connect to the grid through their pads above M9.

@@ -8,50 +8,60 @@ launch with their slot. Configuration is over APB4 on its own clock.
 
 ![layout](doc/layout.png)
 
-**Status: not signed off.** The first whole sign-off run (run signoff-01, on the RTL of commit 02b2b0f and the
-flow of commit b786151) passed timing in both modes at every corner, the clock tree, routing, DRC, LVS, power
-and IR, and failed on items that stand in `signoff/pending`: the sdc items that the locked limits leave without
-a budget or driver in one mode (listed with reason "limits:"), and the run record. A later run of the timing, layout and deck checks (run signoff-02, netlist a44d7153, last routing revision) passed them all with +48.4 ps setup at SS, +6.7 ps hold at FF, 25.9 ps skew and 1.68% IR drop, with `rst_n` buffered.
-Its bench, coverage, mutant and gate-level failures came from a testbench being edited during the run; on the
-committed testbench a rerun of gatesim and structure on the same netlists passed, and bench, coverage and mutants
-pass in continuous integration. SLOTS is 24,
-the legal value nearest the planned 50,000 logic cells in the trial synthesis (run synth-01).
+**Status: signed off.** The whole sign-off run signoff-03 (`signoff run signoff/vaf.toml --record`, commit
+0b24950) ended with SIGNOFF PASS: 29 checks passed, none failed, and the pending list is empty. Every own check
+passed on the same layout. The figures below come from that run unless another run is named, and
+`runs/signoff.csv` holds its recorded figures. The record is [runs/signoff-03.rst](runs/signoff-03.rst).
 
-**RTL freeze** is declared at commit 02b2b0f, with SLOTS 24. The 47% starting utilization of that RTL's netlist
-gave the outline: a die of 217.836 x 130.680 um (28,466.8 um2) with a core of 213.516 x 126.360 um. Later RTL
-changes need a reason from a report, a review or a failing test.
+**RTL freeze** is declared at commit 02b2b0f, with SLOTS 24, the legal value nearest the planned 50,000 logic
+cells in the trial synthesis (run synth-01). The 47% starting utilization of that RTL's netlist gave the outline:
+a die of 217.836 x 130.680 um (28,466.8 um2) with a core of 213.516 x 126.360 um. The power grid was revised
+after freeze (run ir-03), and the clock tree and routing were rebuilt on it before signoff-03.
 
 ## Targets and results
 
-Figures are from run signoff-01 unless another run is named. Targets marked "own" are measured by the project's
-scripts, because the sign-off command does not measure them.
+Targets marked "own" are measured by the project's scripts, because the sign-off command does not measure them.
+Drop figures are at the virus window, the steady phase of the power-virus run, with the equivalent at 1.25 times
+that power in brackets.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock, SS 0.63 V 100 C, setup | 943 ps, 30 ps uncertainty, 5% OCV | +27.6 ps slack | signoff-01 | met |
-| Hold at SS and FF | 8 ps uncertainty | +14.9 ps (SS), +4.1 ps (FF) | signoff-01 | met |
-| Shift mode, 100 MHz | 10 ns | +788.5 ps setup, +4.1 ps hold | signoff-01 | met |
-| APB 100 MHz, asynchronous crossings | 943 ps max delay | timed, crossings check passes | signoff-01 | met |
-| Port budgets | index 470, AXI 470/510, launch and setup 380, return 425, APB 4 ns | in the SDC, slack met | signoff-01 | met; sdc item open (limits) |
-| Core clock skew | 80 ps | 56.2 ps (sign-off); own with macro pins: 68.2 ps SS, 42.8 ps FF | signoff-01, check-clock-skew | met |
-| SLVT share | at most 35% | 2.5% of the final netlist (own) | check-slvt-final | met |
-| Static IR drop | 3% at 1.25 x virus power (2.4% at it) | 1.51% | signoff-01 | met |
-| IR at clock buffers, clock gates, macros | 2% at 1.25 x virus power (1.6% at it) | 1.51% worst clock buffer, 1.15% worst macro (own) | ir_clock_macro on signoff-01 | met |
+| Core clock, SS 0.63 V 100 C, setup | 943 ps, 30 ps uncertainty, 5% OCV | +27.2 ps slack | signoff-03 | met |
+| Hold at SS and FF | 8 ps uncertainty | +5.8 ps (FF) | signoff-03 | met |
+| Shift mode, 100 MHz | 10 ns, 4 ns tester budget on every functional port | +783.9 ps setup, +5.8 ps hold | signoff-03 | met |
+| APB 100 MHz, asynchronous crossings | 943 ps max delay | timed, crossings check passes | signoff-03 | met |
+| Port budgets | index 470, AXI 470/510, launch and setup 380, return 425, APB 4 ns, scan 470 ps | in the SDC, sdc check 23 of 23 | signoff-03 | met |
+| `launch_ready` used unregistered (plan, Port budgets) | 380 ps outside | +159.2 ps setup at SS, +9.7 ps hold at FF | signoff-03 | met, exception stated |
+| Core clock skew | 80 ps | 25.5 ps (sign-off); own with macro pins: 68.1 ps SS, 42.3 ps FF | signoff-03, check-clock-skew | met |
+| Port registers against the mean arrival | 5% of the period (47.2 ps) | 12.0 ps | signoff-03 | met |
+| SLVT share | at most 35% | 1.8% of the final netlist (own) | check-slvt-final | met |
+| Power, virus window, TT | none (macros 3 mW each) | 54.0 mW, 30.2 mW of it in the ten macros (estimate) | signoff-03 | measured |
+| Static IR drop, VDD | 3% at 1.25 x virus power (2.4% at it) | 1.32% (1.65%) | signoff-03 | met |
+| Static IR drop, VSS | 3% at 1.25 x virus power (2.4% at it) | 1.54% (1.92%) | signoff-03 | met |
+| IR at clock buffers, clock gates, macros | 2% at 1.25 x virus power (1.6% at it) | VDD 1.32% (1.65%), VSS 1.54% (1.92%), both at macro clock buffers (own) | ir_clock_macro on signoff-03 | met |
+| IR within one bump pitch of the monitor | as above | VDD 0.93%, VSS 0.79% (own) | ir_clock_macro on signoff-03 | met |
 | Miss stream rate | 1 vertex a cycle | 1.0 | bench stream | met |
 | All-hit rate | 1 triangle a cycle | 1.0 | bench hits | met |
 | All-hit latency | 9 cycles | 9 | bench hits | met |
-| Starting utilization | 47% | 47.02% at the floorplan, 54.2% after routing (own) | check-utilization | met |
+| Starting utilization | 47% | 47.02% at the floorplan, 54.1% after routing (own) | check-utilization | met |
 | Scan | full scan, 16 chains | every one of the 16 chains (15 on clk, one on pclk) shifts a pattern through, 0 failing (own) | check-scan-final | met |
 | Control outputs after reset | never unknown | 0 unknown edges (own, four-state) | check-control-x | met |
-| Coverage | 90% of lines and branches | 99.8% lines, 99.5% branches | make ci | met |
-| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 | bench mutants run | met |
-| Cells | about 50,000 (lock: 100,000) | 66,551 logic cells at SLOTS 24 | signoff-01 | above the plan |
+| Coverage | 90% of lines and branches | 99.8% lines, 99.5% branches | signoff-03 | met |
+| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 (control survivor 108, open below) | signoff-03 | met |
+| Cells | about 50,000 (lock: 100,000) | 66,707 at synthesis, SLOTS 24 | signoff-03 | above the plan |
 
-The IR maps of the power-virus workload are [doc/ir/VDD_drop.png](doc/ir/VDD_drop.png) and
-[doc/ir/VSS_drop.png](doc/ir/VSS_drop.png). Open work: a whole run with `--record` after
-RTL freeze, the hand-off views from the signed layout (the view stage exists but its outputs are not checked
-against the layout), a power window that covers only the virus phase, and a power grid revision that adds VDD
-straps around the lost bump (measured only at placement so far).
+The IR maps of the virus window are [doc/ir/VDD_drop.png](doc/ir/VDD_drop.png) and
+[doc/ir/VSS_drop.png](doc/ir/VSS_drop.png), drawn by `scripts/ir_clock_macro.py` from signoff-03's voltages.
+The integration notes for the GPU team are [doc/integration.rst](doc/integration.rst).
+
+Open items:
+- Mutant 108, a control mutant of the line buffer's touch logic (`line_touch_valid[0]` stuck at 1), survives
+  every testbench run. The mutant check passes (19 of 20 control mutants caught, 14 needed), but the
+  survivor still needs a better test.
+- The VSS drop at the clock buffer of line buffer macro 2 keeps 0.065 points (0.45 mV) under the 1.6% limit at
+  clock cells. A VSS revision at the north edge is the next step if the layout moves.
+- The register files have typical timing and an assumed 3 mW each, so paths through them and the power and drop
+  figures are estimates, as the notes of every sign-off run say.
 
 ## Using the repository
 

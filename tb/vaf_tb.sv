@@ -1127,6 +1127,74 @@ module vaf_tb;
     wait_drained();
   endtask
 
+  // a line that no vertex and no last-line register refers to goes back to the free lines. After a core reset
+  // descriptor 0 reads a line for each vertex and then turns reserved, so the next draw invalidates its register
+  // and nothing fills it again. A draw that needs far more than 128 lines, with the L2 holding every beat back,
+  // must then have all 128 lines reading at once.
+  task automatic full_line_reads();
+    bit [31:0] values[$];
+    bit none[$];
+    bit [39:0] base;
+    int reads_before;
+    int peak;
+    longint unsigned window_end;
+    base = 40'h6B_0000_0000;
+    l2_order = 0;
+    l2_latency_min = 32;
+    l2_latency_max = 32;
+
+    // from a core reset, descriptor 0 alone with one line a vertex
+    wait_drained();
+    wait_not_busy();
+    pulse_core_reset(CORE_RESET_MIN);
+    apb_queue::set_attr_count(1);
+    apb_queue::set_descriptor(0, base, 64, 9, 1, 0);
+    apb_sync();
+    index_stream::sequence_values(values, 32'h0030_0000, 9);
+    index_stream::push_draw(values, none, 0, 0, 1, 1, 0);
+    wait_drained();
+
+    // reserved type, no read
+    wait_not_busy();
+    apb_queue::set_descriptor(0, base, 64, 14, 1, 0);
+    apb_sync();
+    reads_before = l2_reads;
+    index_stream::sequence_values(values, 32'h0031_0000, 48);
+    index_stream::push_draw(values, none, 0, 0, 1, 1, 0);
+    wait_drained();
+    if (l2_reads != reads_before) begin
+      fail($sformatf("%0d line reads for a draw whose only attribute is of a reserved type", l2_reads - reads_before));
+    end
+    repeat (300) @(posedge clk);
+
+    // fifteen attributes that cross lines, 30 lines a vertex
+    wait_not_busy();
+    apb_queue::set_attr_count(16);
+    for (int n = 1; n < 16; n++) begin
+      apb_queue::set_descriptor(n, base + 40'(n) * 40'h10_0000, 128, 9, 4, 56);
+    end
+    apb_sync();
+    l2_latency_min = 1000;
+    l2_latency_max = 1000;
+    index_stream::sequence_values(values, 32'h0032_0000, 12);
+    index_stream::push_draw(values, none, 0, 0, 1, 1, 0);
+    peak = 0;
+    window_end = cycle + 900;
+    while (cycle < window_end) begin
+      @(posedge clk);
+      if (l2_outstanding > peak) begin
+        peak = l2_outstanding;
+      end
+    end
+    $display("full line reads: %0d reads outstanding at most while the L2 held its data", peak);
+    if (peak != 128) begin
+      fail($sformatf("%0d line reads outstanding at most, with 360 lines needed and every line free before the draw", peak));
+    end
+    l2_latency_min = 32;
+    l2_latency_max = 32;
+    wait_drained();
+  endtask
+
   task automatic test_rchannel();
     bit [31:0] values[$];
     bit none[$];
@@ -1194,6 +1262,7 @@ module vaf_tb;
     l2_gap_percent = 0;
 
     shared_line_draws();
+    full_line_reads();
     final_checks();
   endtask
 

@@ -140,5 +140,5 @@ The own skew check measures the spread of every register and macro clock pin
 (68.1 ps at SS), and sign-off's figure (25.5 ps) is that of the registers.
 
 Open after this run: mutant survivor 108 (a control mutant in the line buffer's
-touch logic) survives every bench run; the check passes at 19 of 20 control
-mutants caught, and a better test is listed as open work.
+touch logic) survived every bench run, and the check passed at 19 of 20 control
+mutants caught. Run mutants-01 adds the test that catches it.

@@ -47,7 +47,7 @@ that power in brackets.
 | Scan | full scan, 16 chains | every one of the 16 chains (15 on clk, one on pclk) shifts a pattern through, 0 failing (own) | check-scan-final | met |
 | Control outputs after reset | never unknown | 0 unknown edges (own, four-state) | check-control-x | met |
 | Coverage | 90% of lines and branches | 99.8% lines, 99.5% branches | signoff-03 | met |
-| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 (control survivor 108, open below) | signoff-03 | met |
+| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 (19 of 20 in signoff-03; the survivor is caught since mutants-01) | mutants-01 | met |
 | Cells | about 50,000 (lock: 100,000) | 66,707 at synthesis, SLOTS 24 | signoff-03 | above the plan |
 
 The IR maps of the virus window are [doc/ir/VDD_drop.png](doc/ir/VDD_drop.png) and
@@ -55,9 +55,6 @@ The IR maps of the virus window are [doc/ir/VDD_drop.png](doc/ir/VDD_drop.png) a
 The integration notes for the GPU team are [doc/integration.rst](doc/integration.rst).
 
 Open items:
-- Mutant 108, a control mutant of the line buffer's touch logic (`line_touch_valid[0]` stuck at 1), survives
-  every testbench run. The mutant check passes (19 of 20 control mutants caught, 14 needed), but the
-  survivor still needs a better test.
 - The VSS drop at the clock buffer of line buffer macro 2 keeps 0.065 points (0.45 mV) under the 1.6% limit at
   clock cells. A VSS revision at the north edge is the next step if the layout moves.
 - The register files have typical timing and an assumed 3 mW each, so paths through them and the power and drop

@@ -4,3 +4,7 @@ CHECK_THREADS ?= 3
 CHECK_PNR = $(PNR) -exit
 CHECK_SIM_NETLIST = $(SIM) sim -nospecify --threads $(CHECK_THREADS) --top
 CHECK_SIM_RTL = $(SIM) sim --threads $(CHECK_THREADS) --top
+
+# the virus run's activity as SAIF, counted from a time to the end of the run
+CHECK_SIM_ACTIVITY = $(SIM) sim -nospecify --threads $(CHECK_THREADS) --activity {saif} --activity-scope {scope} \
+  --activity-from {from_ps} --top

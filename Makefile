@@ -8,7 +8,7 @@ include scripts/checks.mk
 
 .PHONY: all model bench mutants early equiv-placed check ci signoff views macro-views
 
-all: views
+all: views-models
 
 # formal models of the slot protocol, outside continuous integration
 model:
@@ -51,8 +51,13 @@ ci:
 # SIGNOFF_FLAGS may add --record or --release
 SIGNOFF_FLAGS ?=
 
-signoff: views $(MACRO_VIEWS) $(PNR_DIR)/final.gds
+# the timing models are written with sign-off's parasitics, so its extraction runs first; the drop maps and the
+# activity need the whole run
+signoff: $(MACRO_VIEWS) $(PNR_DIR)/final.gds
+	signoff run $(CONFIG) --only parasitics --out $(BUILD)/signoff/parasitics
+	$(MAKE) views-models SIGNOFF_DIR=$(BUILD)/signoff/parasitics
 	signoff run $(CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/vaf
+	$(MAKE) views check-views
 	$(MAKE) checks checks-final
 	python3 scripts/ir_clock_macro.py --def $(PNR_DIR)/final.def --voltages $(BUILD)/signoff/vaf/ir \
 	  --activity "sign-off virus window" --sources $(PNR_DIR)/power_sources.toml \

@@ -10,9 +10,8 @@ FLOW_SETUP := flow/setup.tcl
 
 PYTHON_EXE ?= python3
 FLOW_PLATFORM := $(FLOW_HOME)/platforms/asap7
-VIEW_CORNERS := SS TT FF
 
-.PHONY: floorplan pdn place cts route eco finish gds views check-floorplan layout-picture FORCE
+.PHONY: floorplan pdn place cts route eco finish gds check-floorplan layout-picture FORCE
 
 floorplan: $(PNR_DIR)/1_scan.odb
 pdn: $(PNR_DIR)/2_pdn.odb
@@ -22,7 +21,6 @@ route: $(PNR_DIR)/5_2_route.odb
 eco: $(PNR_DIR)/5_3_eco.odb
 finish: $(PNR_DIR)/final.def
 gds: $(PNR_DIR)/final.gds
-views: $(PNR_DIR)/views/vaf.lef $(foreach corner,$(VIEW_CORNERS),$(PNR_DIR)/views/vaf_$(corner).lib) $(PNR_DIR)/views/vaf.gds
 
 # a stage reruns when the content of its inputs changes, not their dates, because its
 # signature (the checksums of the inputs) is rewritten only when they differ
@@ -108,15 +106,7 @@ $(PNR_DIR)/final.gds: flow/merge_gds.py $(PNR_DIR)/final.def
 	  --allow-empty '^fakeregfile_' > $(PNR_DIR)/final_gds.log 2>&1 || { tail -n 20 $(PNR_DIR)/final_gds.log; exit 1; }
 	@grep '^merge' $(PNR_DIR)/final_gds.log
 
-$(PNR_DIR)/views/vaf.lef $(PNR_DIR)/views/vaf.sdc $(PNR_DIR)/views/vaf_model.sdc &: flow/views.tcl $(FLOW_SETUP) \
-  constraints/func.sdc $(PNR_DIR)/final.odb $(PNR_DIR)/final.spef
-	$(call stage,flow/views.tcl,views)
-
-$(PNR_DIR)/views/vaf_%.lib: flow/views.tcl $(FLOW_SETUP) $(PNR_DIR)/views/vaf_model.sdc $(PNR_DIR)/final.odb $(PNR_DIR)/final.spef
-	VIEW_CORNER=$* $(call stage,flow/views.tcl,views_$*)
-
-$(PNR_DIR)/views/vaf.gds: $(PNR_DIR)/final.gds
-	cp $< $@
+include flow/views.mk
 
 check-floorplan: $(PNR_DIR)/1_floorplan.def $(PNR_DIR)/3_place.def
 	python3 scripts/check_floorplan.py $^

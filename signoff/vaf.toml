@@ -63,6 +63,15 @@ reason = "each reset pin reaches only its own two-flop reset synchronizer"
 committed = "signoff/vaf.power.toml"
 built = "$pnr/power_sources.toml"
 
+# the abstract and the timing models that integration reads, committed from the final layout
+[[rebuilt]]
+committed = "views/vaf.lef"
+built = "$pnr/views/vaf.lef"
+
+[[rebuilt]]
+committed = "views/vaf_*.lib"
+built = "$pnr/views/vaf_*.lib"
+
 # fixed fields of the AXI read and the setup beat
 [[allow]]
 what = "constant_output"

@@ -1,0 +1,224 @@
+set corner $::env(PORT_CORNER)
+set mode $::env(PORT_MODE)
+set platform $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform/lib/NLDM
+set_thread_count $::env(PORT_THREADS)
+
+# the kit's clock gates pass the clock's fall to GCLK only under a condition on ENA and SE
+# that the timer drops once SE is held at 1, as in shift mode, which leaves every gated
+# register untimed; a copy without that condition is read in its place, as sign-off does
+proc gated_clock_copy {path copy} {
+  set source [open $path]
+  set target [open $copy w]
+  set cell {}
+  set pin {}
+  set timing 0
+  while {[gets $source line] >= 0} {
+    if {[regexp {^\s*cell\s*\(\s*"?([^\s")]+)} $line -> cell]} {
+      set pin {}
+    } elseif {[regexp {^\s*pin\s*\(\s*"?([^\s")]+)} $line -> pin]} {
+      set timing 0
+    } elseif {[regexp {^\s*timing\s*\(} $line]} {
+      set timing 1
+    } elseif {[regexp {^\s*internal_power\s*\(} $line]} {
+      set timing 0
+    } elseif {$timing && $pin eq "GCLK" && [string match ICG* $cell] && [string match {*when : "(ENA) + (!ENA \* SE)"*} $line]} {
+      continue
+    }
+    puts $target $line
+  }
+  close $source
+  close $target
+}
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeregfile_128x64.lef
+read_lef $platform/lef/fakeregfile_64x64.lef
+set copies [file dirname $::env(PORT_OUT)]/liberty
+file mkdir $copies
+foreach vt {L SL} {
+  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}VT_${corner}_nldm_220122.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}VT_${corner}_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_AO_${vt}VT_${corner}_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_OA_${vt}VT_${corner}_nldm_211120.lib.gz
+  set sequential asap7sc7p5t_SEQ_${vt}VT_${corner}_nldm_220123.lib
+  gated_clock_copy $lib_dir/$sequential $copies/$sequential
+  read_liberty $copies/$sequential
+}
+read_liberty $lib_dir/fakeregfile_128x64.lib
+read_liberty $lib_dir/fakeregfile_64x64.lib
+read_def $::env(PORT_DEF)
+read_spef $::env(PORT_SPEF)
+set ::clock_tree_built 1
+set out [open $::env(PORT_OUT) w]
+set started [clock seconds]
+
+proc slack {object side} {
+  set value [get_property $object slack_$side]
+  if {![string is double -strict $value] || abs($value) > 1e20} {
+    return NA
+  }
+  return [format %.3f $value]
+}
+
+proc step {text} {
+  puts [format "port timing: %s, %d s" $text [expr {[clock seconds] - $::started}]]
+}
+
+if {$::env(PORT_STEP) eq "signoff"} {
+  # sign-off's conditions: the mode's constraints as they stand, propagated clocks
+  source constraints/$mode.sdc
+  set_propagated_clock [all_clocks]
+  write_sdc -no_timestamp $::env(PORT_OUT).sdc
+
+  # slack at every endpoint that sign-off lists with a port at either end
+  set ports {}
+  foreach port [concat [all_inputs] [all_outputs]] {
+    dict set ports [get_full_name $port] 1
+  }
+  set listed {}
+  set file [open $::env(PORT_SIGNOFF)]
+  while {[gets $file line] >= 0} {
+    set fields [split $line \t]
+    if {[lindex $fields 0] ne "slack"} {
+      continue
+    }
+    lassign $fields - side role at_port value endpoint startpoint
+    if {$at_port || [dict exists $ports $startpoint]} {
+      dict set listed [list $side $endpoint] 1
+    }
+  }
+  close $file
+  foreach key [dict keys $listed] {
+    lassign $key side endpoint
+    if {[dict exists $ports $endpoint]} {
+      set object [get_ports -quiet $endpoint]
+    } else {
+      set object [get_pins -quiet $endpoint]
+    }
+    set value missing
+    if {[llength $object] == 1} {
+      set value [slack $object $side]
+    }
+    puts $out [join [list signoff $side $endpoint $value] \t]
+  }
+  close $out
+  step "sign-off conditions, [dict size $listed] endpoints"
+  exit
+}
+
+# the model's conditions: the constraints that sign-off read, without drivers, derates,
+# uncertainty, port delays and exceptions with -to or -through, which the model leaves out
+set written [open $::env(PORT_CONSTRAINTS)]
+set kept [open $::env(PORT_OUT).sdc w]
+set statement {}
+while {[gets $written line] >= 0} {
+  append statement $line \n
+  if {[regexp {\\$} $line] || ![info complete $statement]} {
+    continue
+  }
+  set command [lindex [split [string trim $statement]] 0]
+  set left_out [expr {$command in {set_driving_cell set_timing_derate set_clock_uncertainty set_input_delay set_output_delay}}]
+  if {$command in {set_max_delay set_min_delay set_false_path set_multicycle_path} &&
+      [regexp -- {-(rise_|fall_)?(to|through)\s} $statement]} {
+    set left_out 1
+  }
+  if {!$left_out} {
+    puts -nonewline $kept $statement
+  }
+  set statement {}
+}
+close $written
+close $kept
+source $::env(PORT_OUT).sdc
+set_propagated_clock [all_clocks]
+
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [$clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set data_inputs {}
+foreach port [all_inputs] {
+  if {[get_full_name $port] ni $clock_ports} {
+    lappend data_inputs $port
+  }
+}
+set names [lmap clock [all_clocks] {get_property $clock name}]
+foreach clock [all_clocks] {
+  puts $out [join [list period [get_property $clock name] [get_property $clock period]] \t]
+  foreach source [$clock sources] {
+    puts $out [join [list clock [get_property $clock name] [get_full_name $source]] \t]
+  }
+}
+
+# a port that reaches no endpoint reads a slack of zero at both sides, so such a port is
+# searched once more for a path of its own
+proc reaches {port side} {
+  set value [slack $port $side]
+  if {$value ne "NA" && $value == 0.0 && [llength [find_timing_paths -from $port -path_delay $side]] == 0} {
+    return NA
+  }
+  return $value
+}
+
+# inputs against each clock in turn, with paths to the others cut
+foreach name $names {
+  set period [get_property [get_clocks $name] period]
+  set others [lsearch -all -inline -not -exact $names $name]
+  set_input_delay 0 -clock $name $data_inputs
+  foreach other $others {
+    set_false_path -to [get_clocks $other]
+  }
+  foreach port $data_inputs {
+    set setup [reaches $port max]
+    set hold [reaches $port min]
+    if {$setup ne "NA"} {
+      set setup [format %.3f [expr {$period - $setup}]]
+    }
+    if {$hold ne "NA"} {
+      set hold [format %.3f [expr {-$hold}]]
+    }
+    puts $out [join [list input [get_full_name $port] $name $setup $hold] \t]
+  }
+  foreach other $others {
+    unset_path_exceptions -to [get_clocks $other]
+  }
+  step "inputs against $name"
+}
+unset_input_delay -clock [lindex $names end] $data_inputs
+
+# outputs from the registers of each clock in turn
+foreach name $names {
+  set period [get_property [get_clocks $name] period]
+  set others [lsearch -all -inline -not -exact $names $name]
+  set_output_delay 0 -clock $name [all_outputs]
+  foreach other $others {
+    set_false_path -from [get_clocks $other]
+  }
+  foreach port [all_outputs] {
+    set late [reaches $port max]
+    set early [reaches $port min]
+    if {$late ne "NA"} {
+      set late [format %.3f [expr {$period - $late}]]
+    }
+    puts $out [join [list output [get_full_name $port] $name $late $early] \t]
+  }
+  foreach other $others {
+    unset_path_exceptions -from [get_clocks $other]
+  }
+  step "outputs from $name"
+}
+
+# paths from input to output, which the model would carry as combinational arcs
+set_input_delay 0 -clock [lindex $names end] $data_inputs
+foreach path [find_timing_paths -from $data_inputs -to [all_outputs] -group_path_count 100000 -unconstrained] {
+  puts $out [join [list through [get_full_name [get_property $path startpoint]] \
+    [get_full_name [get_property $path endpoint]]] \t]
+}
+close $out
+step "inputs to outputs"

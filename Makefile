@@ -57,9 +57,9 @@ signoff: $(MACRO_VIEWS) $(PNR_DIR)/final.gds
 	signoff run $(CONFIG) --only parasitics --out $(BUILD)/signoff/parasitics
 	$(MAKE) views-models SIGNOFF_DIR=$(BUILD)/signoff/parasitics
 	signoff run $(CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/vaf
-	$(MAKE) views check-views
 	$(MAKE) checks checks-final
 	python3 scripts/ir_clock_macro.py --def $(PNR_DIR)/final.def --voltages $(BUILD)/signoff/vaf/ir \
 	  --activity "sign-off virus window" --sources $(PNR_DIR)/power_sources.toml \
 	  --site $$(sed -n 's/^monitor keep-out: centre //p' $(PNR_DIR)/1_floorplan.log) \
 	  --clock-tree --maps $(BUILD)/signoff/ir_maps
+	$(MAKE) views check-views

@@ -14,3 +14,4 @@ signoff-01,signoff,27.6,788.5,4.1,,0,14614,74316
 signoff-02,signoff,48.4,784.9,6.7,8,0,14631,74146
 route-04,finish,22.0,,8.1,13,0,14731,78277
 signoff-03,signoff,27.2,783.9,5.8,13,0,14610,74136
+signoff-04,signoff,27.2,783.9,5.8,13,0,14610,74136

@@ -8,10 +8,12 @@ launch with their slot. Configuration is over APB4 on its own clock.
 
 ![layout](doc/layout.png)
 
-**Status: signed off.** The whole sign-off run signoff-03 (`signoff run signoff/vaf.toml --record`, commit
-0b24950) ended with SIGNOFF PASS: 29 checks passed, none failed, and the pending list is empty. Every own check
-passed on the same layout. The figures below come from that run unless another run is named, and
-`runs/signoff.csv` holds its recorded figures. The record is [runs/signoff-03.rst](runs/signoff-03.rst).
+**Status: signed off, release 1.0.** The release run signoff-04 (`make signoff SIGNOFF_FLAGS=--release` from a
+clean checkout of commit de46590, with `build/` empty) ended with SIGNOFF PASS: 30 checks passed, none failed,
+nothing is pending, and every figure agreed with the recorded run signoff-03 (`signoff run signoff/vaf.toml
+--record`, commit 0b24950), whose layout it rebuilt byte for byte. Every own check passed on that layout. The
+figures below come from signoff-03 and equal signoff-04's, unless another run is named. The records are
+[runs/signoff-03.rst](runs/signoff-03.rst) and [runs/signoff-04.rst](runs/signoff-04.rst).
 
 **RTL freeze** is declared at commit 02b2b0f, with SLOTS 24, the legal value nearest the planned 50,000 logic
 cells in the trial synthesis (run synth-01). The 47% starting utilization of that RTL's netlist gave the outline:
@@ -57,8 +59,27 @@ The integration notes for the GPU team are [doc/integration.rst](doc/integration
 Open items:
 - The VSS drop at the clock buffer of line buffer macro 2 keeps 0.065 points (0.45 mV) under the 1.6% limit at
   clock cells. A VSS revision at the north edge is the next step if the layout moves.
+- The shift-mode timing model at SS fails its own check on one arc: `apb_ready` from `pclk` reads 3.3 ps
+  optimistic against the timer, where 2 ps is allowed (run views-01). The functional models at SS, TT and FF and
+  the shift model at FF pass. The check's bad-input case that changes a setup table entry passed, so the
+  Liberty check does not see an error away from the table point that it reads.
 - The register files have typical timing and an assumed 3 mW each, so paths through them and the power and drop
   figures are estimates, as the notes of every sign-off run say.
+
+## Release 1.0
+
+Release 1.0 is commit de46590, signed off by run signoff-04. `make signoff` builds the hand-off views into
+`build/pnr/views/`: the merged GDS, the LEF abstract, timing models of the functional mode at SS, TT and FF and of
+shift at SS and FF, routed netlists with and without physical cells, SPEF per corner from sign-off's extraction,
+the signed-off SDC, the drop maps and the virus activity (SAIF). The abstract and the timing models are also
+committed in [views/](views/), and the release run found them equal to the rebuilt ones. The integration notes
+are [doc/integration.rst](doc/integration.rst).
+
+Closed: every sign-off check, the own checks (scan shift through all 16 chains, four-state control outputs, skew
+with macro pins at SS and FF, SLVT share, utilization, IR at clock cells and macros, the pin map), and the view
+checks of the LEF, the functional models, the shift model at FF, the netlist (equivalence), the SPEF, the SDC and
+the drop maps (run views-01). Open: the shift model at SS (one arc 3.3 ps optimistic), the Liberty check's
+bad-input case, and the small VSS margin at the macro clock buffers, as listed above.
 
 ## Using the repository
 

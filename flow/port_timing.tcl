@@ -156,14 +156,23 @@ foreach clock [all_clocks] {
   }
 }
 
-# a port that reaches no endpoint reads a slack of zero at both sides, so such a port is
+# a port that reaches no endpoint on a side reads a slack of zero there, so such a port is
 # searched once more for a path of its own
 proc reaches {port side} {
   set value [slack $port $side]
   if {$value ne "NA" && $value == 0.0 && [llength [find_timing_paths -from $port -path_delay $side]] == 0} {
-    return NA
+    return 0
   }
-  return $value
+  return 1
+}
+
+# a value for the rise and the fall at the port, from its slacks: setup and late times are
+# the period less the slack, hold times the negative slack, early times the slack itself
+proc edges {port side scale offset} {
+  lmap edge {rise fall} {
+    set value [slack $port ${side}_$edge]
+    expr {$value eq "NA" ? "NA" : [format %.3f [expr {$offset + $scale * $value}]]}
+  }
 }
 
 # inputs against each clock in turn, with paths to the others cut
@@ -175,15 +184,11 @@ foreach name $names {
     set_false_path -to [get_clocks $other]
   }
   foreach port $data_inputs {
-    set setup [reaches $port max]
-    set hold [reaches $port min]
-    if {$setup ne "NA"} {
-      set setup [format %.3f [expr {$period - $setup}]]
+    set values {}
+    foreach {side scale offset} [list max -1 $period min -1 0] {
+      lappend values {*}[expr {[reaches $port $side] ? [edges $port $side $scale $offset] : {NA NA}}]
     }
-    if {$hold ne "NA"} {
-      set hold [format %.3f [expr {-$hold}]]
-    }
-    puts $out [join [list input [get_full_name $port] $name $setup $hold] \t]
+    puts $out [join [list input [get_full_name $port] $name {*}$values] \t]
   }
   foreach other $others {
     unset_path_exceptions -to [get_clocks $other]
@@ -201,12 +206,11 @@ foreach name $names {
     set_false_path -from [get_clocks $other]
   }
   foreach port [all_outputs] {
-    set late [reaches $port max]
-    set early [reaches $port min]
-    if {$late ne "NA"} {
-      set late [format %.3f [expr {$period - $late}]]
+    set values {}
+    foreach {side scale offset} [list max -1 $period min 1 0] {
+      lappend values {*}[expr {[reaches $port $side] ? [edges $port $side $scale $offset] : {NA NA}}]
     }
-    puts $out [join [list output [get_full_name $port] $name $late $early] \t]
+    puts $out [join [list output [get_full_name $port] $name {*}$values] \t]
   }
   foreach other $others {
     unset_path_exceptions -from [get_clocks $other]

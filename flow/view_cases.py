@@ -70,7 +70,7 @@ def spef_net_renamed(source, target):
     found = re.search(r"^\*D_NET (\*\d+) ", text, re.M)
     if not found:
         raise CaseError("spef_net_renamed: no D_NET")
-    text = replace_once(text, r"(?m)^(\%s )(\S+)$" % re.escape(found.group(1)), r"\1\2_renamed", "spef_net_renamed")
+    text = replace_once(text, r"(?m)^(%s )(\S+)$" % re.escape(found.group(1)), r"\1\2_renamed", "spef_net_renamed")
     write(target, text)
 
 

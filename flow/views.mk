@@ -102,14 +102,14 @@ $(VIEW_WORK)/ports_$(1)_$(2)_signoff.tsv: flow/port_timing.tcl $(FLOW_SETUP) $(P
   $(wildcard constraints/*.sdc) $(SIGNOFF_DIR)/timing/$(1)/$(2)/sta.tsv
 	PORT_STEP=signoff PORT_MODE=$(1) PORT_CORNER=$(2) PORT_DEF=$(PNR_DIR)/final.def PORT_SPEF=$(VIEWS_DIR)/vaf_$(2).spef \
 	  PORT_SIGNOFF=$(SIGNOFF_DIR)/timing/$(1)/$(2)/sta.tsv PORT_THREADS=$(VIEW_THREADS) PORT_OUT=$$@ \
-	  $(OPENROAD) -no_init -exit flow/port_timing.tcl > $$@.log 2>&1 || { tail -n 20 $$@.log; exit 1; }
+	  $(OPENROAD) -no_init -exit flow/port_timing.tcl > $$@.log 2>&1 || { rm -f $$@; tail -n 20 $$@.log; exit 1; }
 	@grep '^port timing' $$@.log
 
 $(VIEW_WORK)/ports_$(1)_$(2)_model.tsv: flow/port_timing.tcl $(FLOW_SETUP) $(PNR_DIR)/final.def $(VIEWS_DIR)/vaf_$(2).spef \
   $(VIEW_WORK)/ports_$(1)_$(2)_signoff.tsv
 	PORT_STEP=model PORT_MODE=$(1) PORT_CORNER=$(2) PORT_DEF=$(PNR_DIR)/final.def PORT_SPEF=$(VIEWS_DIR)/vaf_$(2).spef \
 	  PORT_CONSTRAINTS=$(VIEW_WORK)/ports_$(1)_$(2)_signoff.tsv.sdc PORT_THREADS=$(VIEW_THREADS) PORT_OUT=$$@ \
-	  $(OPENROAD) -no_init -exit flow/port_timing.tcl > $$@.log 2>&1 || { tail -n 20 $$@.log; exit 1; }
+	  $(OPENROAD) -no_init -exit flow/port_timing.tcl > $$@.log 2>&1 || { rm -f $$@; tail -n 20 $$@.log; exit 1; }
 	@grep '^port timing' $$@.log
 endef
 $(foreach model,$(VIEW_MODELS),$(eval $(call port_timing,$(word 1,$(subst _, ,$(model))),$(word 2,$(subst _, ,$(model))))))
@@ -144,7 +144,7 @@ define view_must_fail
 	@if $(1) > $(VIEW_CASES)/$(2).out 2>&1; then \
 	  echo "$(2): passed on a faulty view"; cat $(VIEW_CASES)/$(2).out; exit 1; \
 	else \
-	  echo "$(2): fails as it must: $$(grep -h -m1 'FAIL' $(VIEW_CASES)/$(2).out)"; \
+	  echo "$(2): fails as it must: $$(grep -h -m1 'FAIL' $(VIEW_CASES)/$(2).out || tail -n 1 $(VIEW_CASES)/$(2).out)"; \
 	fi
 endef
 

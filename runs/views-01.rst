@@ -57,7 +57,22 @@ to the other clock, failed with 2,374 problems.
 
 Open: the shift-mode model at SS is 3.3 ps optimistic on one output arc. Every
 output path has at least 5.67 ns of setup slack in shift mode at sign-off, but
-the cause in the model writer is not found. The Liberty check's bad-input case needs an entry that
-the check reads. The activity window of the view (1,310.8 to 4,183.5 ns) comes
+the cause was not found in this first run (see the rerun below). The activity window of the view (1,310.8 to 4,183.5 ns) comes
 from the simulator's own run of the virus test and differs by under 10 ns from
 the window that sign-off's run reported (1,311.2 to 4,193.1 ns).
+
+Rerun with arcs per edge
+------------------------
+
+The Liberty check then compared rise and fall separately, and the port timing
+session wrote both edges. On the same views the functional models and the shift
+model at FF passed again. The shift model at SS failed on both late arcs of
+``apb_ready`` (3.30 ps rise, 3.69 ps fall, optimistic). Its output tables index
+the load at 5.76 and 46.08 fF, so the 10 fF load is interpolated across a wide
+step, which is the cause. The bound stays at 2 ps and the miss stays open. The
+``lib_arc_changed`` case now fails as it must:
+
+::
+
+  1 arcs lie outside 2.0 ps optimistic to 30.0 ps pessimistic, such as setup rise idx_valid clk -10.81 ps
+  check_liberty: FAIL: 1 problems in .../lib_arc_changed.lib

@@ -3,8 +3,8 @@
 
 The timer's session (flow/port_timing.tcl) first times sign-off's port paths under sign-off's own conditions,
 which must give sign-off's slacks, and then each port under the model's conditions: no input driver, derate or
-uncertainty, each port delay zero against one clock. Setup and hold are compared at zero clock and data slew,
-clock-to-output at zero clock slew and the constraints' output load.
+uncertainty, each port delay zero against one clock. Each edge of the data is compared, setup and hold at zero
+clock and data slew, clock-to-output at zero clock slew and the constraints' output load.
 """
 
 import argparse
@@ -15,7 +15,8 @@ TOKEN = re.compile(r'/\*.*?\*/|"(?:\\.|[^"\\])*"|\\\n|[{}();:,]|[^\s{}();:,"]+',
 
 # how far the model may lie from the timer's figure, in ps: a model may be pessimistic by the spread that the
 # router's timer puts between early and late wires (sign-off's timer has none), and optimistic only by the
-# interpolation of its tables
+# linear interpolation of its tables. Across the 10 fF load the load index jumps from 5.76 to 46.08 fF, which
+# puts the shift model's apb_ready up to 3.7 ps on the optimistic side; that miss stands
 OPTIMISTIC_PS = 2.0
 PESSIMISTIC_PS = 30.0
 # the session against sign-off's own slacks, which are printed to 1 fs
@@ -171,17 +172,20 @@ def read_model(path, loads):
             given = {"related_pin_transition": 0.0, "constrained_pin_transition": 0.0, "input_net_transition": 0.0,
                      "total_output_net_capacitance": loads.get(name, 0.0)}
             if kind in ("setup_rising", "hold_rising"):
-                value = max(table_value(tables[key], templates, given) for key in ("rise_constraint", "fall_constraint")
-                            if key in tables)
-                arcs[(kind.split("_")[0], name, related)] = value
+                for edge in ("rise", "fall"):
+                    if f"{edge}_constraint" in tables:
+                        value = table_value(tables[f"{edge}_constraint"], templates, given)
+                        arcs[(kind.split("_")[0], edge, name, related)] = value
             elif kind == "rising_edge":
                 early = "sdf_cond" in timing.attributes
-                values = [table_value(tables[key], templates, given) for key in ("cell_rise", "cell_fall") if key in tables]
-                arcs[("early" if early else "late", name, related)] = min(values) if early else max(values)
+                for edge in ("rise", "fall"):
+                    if f"cell_{edge}" in tables:
+                        value = table_value(tables[f"cell_{edge}"], templates, given)
+                        arcs[("early" if early else "late", edge, name, related)] = value
             elif kind in ("min_clock_tree_path", "max_clock_tree_path"):
                 clocks.setdefault(name, set()).add(kind)
             elif kind == "combinational":
-                arcs[("through", related, name)] = 0.0
+                arcs[("through", "", related, name)] = 0.0
             elif kind not in ("min_pulse_width", "minimum_period"):
                 raise LibertyError(f"pin {name} has a {kind} arc, which the check does not read")
     return directions, arcs, clocks
@@ -271,15 +275,15 @@ def main():
         if kind == "clock" and len(row) == 3:
             clocks[row[1]] = row[2]
             ports[row[2]] = "input"
-        elif kind in ("input", "output") and len(row) == 5:
-            _, port, clock, first, second = row
+        elif kind in ("input", "output") and len(row) == 7:
+            _, port, clock = row[:3]
             ports[port] = kind
             names = ("setup", "hold") if kind == "input" else ("late", "early")
-            for name, value in zip(names, (first, second)):
+            for (name, edge), value in zip([(name, edge) for name in names for edge in ("rise", "fall")], row[3:]):
                 if value != "NA":
-                    timed[(name, port, clock)] = float(value)
+                    timed[(name, edge, port, clock)] = float(value)
         elif kind == "through" and len(row) == 3:
-            timed[("through", row[1], row[2])] = 0.0
+            timed[("through", "", row[1], row[2])] = 0.0
         else:
             problems.append(f"unread line of {args.model}: {row}")
     if not ports:
@@ -301,13 +305,13 @@ def main():
     missing_arcs = sorted(set(timed) - set(arcs))
     if missing_arcs:
         problems.append(f"{len(missing_arcs)} arcs that the layout times are missing, such as "
-                        + ", ".join(f"{kind} {port} {clock}" for kind, port, clock in missing_arcs[:5]))
+                        + ", ".join(" ".join(key) for key in missing_arcs[:5]))
     untimed = sorted(set(arcs) - set(timed))
     if untimed:
         problems.append(f"{len(untimed)} arcs of the model have no path in the layout, such as "
-                        + ", ".join(f"{kind} {port} {clock}" for kind, port, clock in untimed[:5]))
+                        + ", ".join(" ".join(key) for key in untimed[:5]))
 
-    # pessimism of each arc: a larger setup, hold or late time, or a smaller early time, than the layout's
+    # pessimism of each arc and edge: a larger setup, hold or late time, or a smaller early time, than the layout's
     worst = {}
     outside = []
     for key in sorted(set(timed) & set(arcs)):
@@ -323,7 +327,7 @@ def main():
         outside.sort()
         shown = outside[:3] + outside[-2:] if len(outside) > 5 else outside
         problems.append(f"{len(outside)} arcs lie outside {OPTIMISTIC_PS} ps optimistic to {PESSIMISTIC_PS} ps pessimistic, "
-                        "such as " + ", ".join(f"{kind} {port} {clock} {value:+.2f} ps" for value, (kind, port, clock) in shown))
+                        "such as " + ", ".join(f"{' '.join(key)} {value:+.2f} ps" for value, key in shown))
 
     spread = ", ".join(f"{kind} {low:+.2f} to {high:+.2f}" for kind, (low, high) in sorted(worst.items()))
     print(f"check_liberty: {args.liberty}: {len(ports)} ports, {len(arcs)} arcs, pessimism in ps: {spread}; "

@@ -68,6 +68,14 @@ proc step {text} {
   puts [format "port timing: %s, %d s" $text [expr {[clock seconds] - $::started}]]
 }
 
+# the worst late path to one port under the model's conditions, for setting beside the model writer's
+if {$::env(PORT_STEP) eq "probe"} {
+  source $::env(PORT_CONSTRAINTS)
+  set_propagated_clock [all_clocks]
+  source flow/path_probe.tcl
+  exit
+}
+
 if {$::env(PORT_STEP) eq "signoff"} {
   # sign-off's conditions: the mode's constraints as they stand, propagated clocks
   source constraints/$mode.sdc

@@ -181,3 +181,24 @@ check-netlist-view-bad-input: $(VIEWS_DIR)/vaf.v
 	@$(VIEW_CASE) netlist_gate_changed $< $(VIEW_CASES)/netlist_gate_changed/vaf.v > /dev/null
 	$(call view_must_fail,$(MAKE) eq EQ_NETLIST=$(VIEW_CASES)/netlist_gate_changed/vaf.v EQ_STAGES=$(EQ_STAGES_FINAL) \
 	  BUILD=$(VIEW_CASES)/netlist_gate_changed,netlist_gate_changed)
+
+# the worst late path to one port in the session that writes the models and in the open timer's, under
+# the same constraints (those of the Liberty check's model conditions), to find where a model and the
+# timer part; PROBE_PORT, PROBE_CLOCK and PROBE_MODEL (mode_corner) choose the arc
+PROBE_PORT ?= apb_ready
+PROBE_CLOCK ?= pclk
+PROBE_MODEL ?= shift_SS
+PROBE_SDC = $(VIEW_WORK)/ports_$(PROBE_MODEL)_model.tsv.sdc
+PROBE_DIR = $(VIEW_WORK)/probe_$(PROBE_MODEL)_$(PROBE_PORT)
+.PHONY: probe-port-path
+probe-port-path: flow/path_probe.tcl $(PNR_DIR)/final.odb $(VIEW_WORK)/ports_$(PROBE_MODEL)_model.tsv
+	@mkdir -p $(PROBE_DIR)
+	PROBE_PORT=$(PROBE_PORT) PROBE_CLOCK=$(PROBE_CLOCK) PROBE_SDC=$(PROBE_SDC) VIEWS_DIR=$(VIEWS_DIR) VIEW_STEP=probe \
+	  VIEW_MODE=$(word 1,$(subst _, ,$(PROBE_MODEL))) VIEW_CORNER=$(word 2,$(subst _, ,$(PROBE_MODEL))) \
+	  $(PNR) -exit flow/views.tcl > $(PROBE_DIR)/writer.log 2>&1 || { tail -n 20 $(PROBE_DIR)/writer.log; exit 1; }
+	PROBE_PORT=$(PROBE_PORT) PROBE_CLOCK=$(PROBE_CLOCK) PORT_STEP=probe PORT_MODE=$(word 1,$(subst _, ,$(PROBE_MODEL))) \
+	  PORT_CORNER=$(word 2,$(subst _, ,$(PROBE_MODEL))) PORT_DEF=$(PNR_DIR)/final.def \
+	  PORT_SPEF=$(VIEWS_DIR)/vaf_$(word 2,$(subst _, ,$(PROBE_MODEL))).spef PORT_CONSTRAINTS=$(PROBE_SDC) \
+	  PORT_THREADS=$(VIEW_THREADS) PORT_OUT=$(PROBE_DIR)/timer.out \
+	  $(OPENROAD) -no_init -exit flow/port_timing.tcl > $(PROBE_DIR)/timer.log 2>&1 || { tail -n 20 $(PROBE_DIR)/timer.log; exit 1; }
+	python3 scripts/path_probe_compare.py $(PROBE_DIR)/writer.log $(PROBE_DIR)/timer.log

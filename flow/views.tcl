@@ -206,6 +206,13 @@ if {$step eq "constraints"} {
   puts "views: $mode constraints, $dropped driver lines left out of the model's"
 }
 
+# the worst late path to one port in the session that writes the timing models
+if {$step eq "probe"} {
+  read_sdc $::env(PROBE_SDC)
+  read_spef $views/vaf_$corner.spef
+  source flow/path_probe.tcl
+}
+
 if {$step eq "model"} {
   # each corner's timing model is written in a session of its own, because with several
   # corners loaded every model would take the slow clock-to-output times

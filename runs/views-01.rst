@@ -69,7 +69,9 @@ session wrote both edges. On the same views the functional models and the shift
 model at FF passed again. The shift model at SS failed on both late arcs of
 ``apb_ready`` (3.30 ps rise, 3.69 ps fall, optimistic). Its output tables index
 the load at 5.76 and 46.08 fF, so the 10 fF load is interpolated across a wide
-step, which is the cause. The bound stays at 2 ps and the miss stays open. The
+step, which is the cause. (Run views-02 later found this cause wrong: the interpolation adds
+under 0.1 ps, and the miss comes from the slew of an input that shift mode holds
+constant.) The bound stays at 2 ps and the miss stays open. The
 ``lib_arc_changed`` case now fails as it must:
 
 ::

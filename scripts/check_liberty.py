@@ -15,8 +15,10 @@ TOKEN = re.compile(r'/\*.*?\*/|"(?:\\.|[^"\\])*"|\\\n|[{}();:,]|[^\s{}();:,"]+',
 
 # how far the model may lie from the timer's figure, in ps: a model may be pessimistic by the spread that the
 # router's timer puts between early and late wires (sign-off's timer has none), and optimistic only by the
-# linear interpolation of its tables. Across the 10 fF load the load index jumps from 5.76 to 46.08 fF, which
-# puts the shift model's apb_ready up to 3.7 ps on the optimistic side; that miss stands
+# linear interpolation of its tables. The shift model at SS misses this on apb_ready (3.3 ps rise, 3.7 ps fall
+# optimistic): on its last gate the model writer's session gives the input that shift mode holds constant a
+# slew of 0.5 ps, where the open timer, like sign-off, gives it 91.5 ps and merges it into the gate's output
+# slew (make probe-port-path). That miss stands
 OPTIMISTIC_PS = 2.0
 PESSIMISTIC_PS = 30.0
 # the session against sign-off's own slacks, which are printed to 1 fs

@@ -60,9 +60,15 @@ Open items:
 - The VSS drop at the clock buffer of line buffer macro 2 keeps 0.065 points (0.45 mV) under the 1.6% limit at
   clock cells. A VSS revision at the north edge is the next step if the layout moves.
 - The shift-mode timing model at SS fails its own check on `apb_ready` from `pclk`, whose late arcs read 3.3 ps
-  (rise) and 3.7 ps (fall) optimistic against the timer, where 2 ps is allowed (run views-01). The model's load
-  index jumps from 5.76 to 46.08 fF across the 10 fF load, and linear interpolation there is the cause. The
-  functional models at SS, TT and FF and the shift model at FF pass.
+  (rise) and 3.7 ps (fall) optimistic against the timer, where 2 ps is allowed (run views-01). Run views-02
+  (`make probe-port-path`) found the cause in the two timers: the last NOR2 before the port has its other input
+  held constant in shift mode; the session that writes the model gives that input a slew of 0.5 ps, while the
+  open timer, which reproduces sign-off's slacks, gives it 91.5 ps and carries it to the gate's output (27.8 ps
+  against 16.2 ps). That makes the output buffer 2.8 ps slower in the timer. The other 0.5 ps is the block's
+  own 0.21 fF of wire to the pin, which the model's table leaves out at the 10 fF load. The table
+  interpolation, first named as the cause, adds under 0.1 ps. The open timer's model writer, tried in its place,
+  missed more arcs (views-02). The bound stays at 2 ps and the miss stays open. The functional models at SS,
+  TT and FF and the shift model at FF pass.
 - The register files have typical timing and an assumed 3 mW each, so paths through them and the power and drop
   figures are estimates, as the notes of every sign-off run say.
 
@@ -94,6 +100,8 @@ on to it), the remaining hand-off views and their checks (`make check-views`), a
 `make views` builds the hand-off views (GDS, LEF, Liberty per corner and mode, routed netlists, SPEF per corner,
 SDC, drop maps and the virus activity) under `build/pnr/views/`, and needs a sign-off run of the same layout in
 `build/signoff/vaf/` for the SPEF, the maps and the port checks. [views/README.rst](views/README.rst) lists them.
+`make probe-port-path` times the worst late path to one port (`PROBE_PORT`, `PROBE_CLOCK`, `PROBE_MODEL`) in the
+session that writes the timing models and in the open timer's, and prints both side by side (run views-02).
 `make model` runs the formal models of the slot protocol
 (outside continuous integration; it needs Debian's rumur).
 

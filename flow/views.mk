@@ -53,10 +53,18 @@ $(VIEWS_DIR)/vaf_%.spef: flow/signoff_run.py $(PNR_DIR)/final.def $(PNR_DIR)/fin
 	  cp $(PNR_DIR)/final.spef $@; echo "views: $* parasitics from $(PNR_DIR)/final.spef"; \
 	fi
 
-# timing models, one session each
+# timing models, one session each; the writer first sets the late slews that the mode's held
+# inputs give in the open timer, which reproduces sign-off (flow/port_timing.tcl, held step)
 define view_model
+$(VIEW_WORK)/held_$(1)_$(2).tsv: flow/port_timing.tcl $(PNR_DIR)/final.def $(VIEWS_DIR)/vaf_$(2).spef \
+  $(VIEW_WORK)/vaf_$(1)_model.sdc
+	PORT_STEP=held PORT_MODE=$(1) PORT_CORNER=$(2) PORT_DEF=$(PNR_DIR)/final.def PORT_SPEF=$(VIEWS_DIR)/vaf_$(2).spef \
+	  PORT_CONSTRAINTS=$(VIEW_WORK)/vaf_$(1)_model.sdc PORT_THREADS=$(VIEW_THREADS) PORT_OUT=$$@ \
+	  $(OPENROAD) -no_init -exit flow/port_timing.tcl > $$@.log 2>&1 || { rm -f $$@; tail -n 20 $$@.log; exit 1; }
+	@grep '^port timing' $$@.log
+
 $(VIEWS_DIR)/vaf_$(1)_$(2).lib: flow/views.tcl $(FLOW_SETUP) $(PNR_DIR)/final.odb $(VIEW_WORK)/vaf_$(1)_model.sdc \
-  $(VIEWS_DIR)/vaf_$(2).spef
+  $(VIEWS_DIR)/vaf_$(2).spef $(VIEW_WORK)/held_$(1)_$(2).tsv
 	$$(call view_step,VIEW_STEP=model VIEW_MODE=$(1) VIEW_CORNER=$(2),model_$(1)_$(2))
 endef
 $(foreach model,$(VIEW_MODELS),$(eval $(call view_model,$(word 1,$(subst _, ,$(model))),$(word 2,$(subst _, ,$(model))))))
@@ -191,9 +199,10 @@ PROBE_MODEL ?= shift_SS
 PROBE_SDC = $(VIEW_WORK)/ports_$(PROBE_MODEL)_model.tsv.sdc
 PROBE_DIR = $(VIEW_WORK)/probe_$(PROBE_MODEL)_$(PROBE_PORT)
 .PHONY: probe-port-path
-probe-port-path: flow/path_probe.tcl $(PNR_DIR)/final.odb $(VIEW_WORK)/ports_$(PROBE_MODEL)_model.tsv
+probe-port-path: flow/path_probe.tcl $(PNR_DIR)/final.odb $(VIEW_WORK)/ports_$(PROBE_MODEL)_model.tsv \
+  $(VIEW_WORK)/held_$(PROBE_MODEL).tsv
 	@mkdir -p $(PROBE_DIR)
-	PROBE_PORT=$(PROBE_PORT) PROBE_CLOCK=$(PROBE_CLOCK) PROBE_SDC=$(PROBE_SDC) VIEWS_DIR=$(VIEWS_DIR) VIEW_STEP=probe \
+	VIEW_HELD=$(VIEW_WORK)/held_$(PROBE_MODEL).tsv PROBE_PORT=$(PROBE_PORT) PROBE_CLOCK=$(PROBE_CLOCK) PROBE_SDC=$(PROBE_SDC) VIEWS_DIR=$(VIEWS_DIR) VIEW_STEP=probe \
 	  VIEW_MODE=$(word 1,$(subst _, ,$(PROBE_MODEL))) VIEW_CORNER=$(word 2,$(subst _, ,$(PROBE_MODEL))) \
 	  $(PNR) -exit flow/views.tcl > $(PROBE_DIR)/writer.log 2>&1 || { tail -n 20 $(PROBE_DIR)/writer.log; exit 1; }
 	PROBE_PORT=$(PROBE_PORT) PROBE_CLOCK=$(PROBE_CLOCK) PORT_STEP=probe PORT_MODE=$(word 1,$(subst _, ,$(PROBE_MODEL))) \

@@ -49,6 +49,41 @@ proc subtract {rects hole} {
   return $left
 }
 
+# This timer leaves the arc of an input that the mode holds constant out of a cell's late output
+# slew; sign-off's timer merges the held net's slew into it, and so does the open timer that
+# reproduces sign-off. That timer lists the outputs whose late slew a held input sets, with their
+# slews (flow/port_timing.tcl, held step), and they are set here, so that the model times those
+# cells as sign-off does. A list may name no pin (where no held input sets a late slew), but each
+# line must name a pin of the layout.
+proc held_slews {path} {
+  set file [open $path]
+  set header 0
+  set pins 0
+  while {[gets $file line] >= 0} {
+    if {[string match #* $line]} {
+      incr header
+      continue
+    }
+    set fields [split $line \t]
+    if {[llength $fields] != 3} {
+      error "held slews: unparsed line in $path: $line"
+    }
+    lassign $fields name rise fall
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} {
+      error "held slews: no pin $name in the layout"
+    }
+    set_assigned_transition -rise -max $rise $pin
+    set_assigned_transition -fall -max $fall $pin
+    incr pins
+  }
+  close $file
+  if {$header != 1} {
+    error "held slews: $path is not a list of the held step"
+  }
+  puts "views: held inputs, late slews set at $pins outputs from [file tail $path]"
+}
+
 proc box_of {shape} {
   list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
 }
@@ -210,6 +245,9 @@ if {$step eq "constraints"} {
 if {$step eq "probe"} {
   read_sdc $::env(PROBE_SDC)
   read_spef $views/vaf_$corner.spef
+  if {[info exists ::env(VIEW_HELD)]} {
+    held_slews $::env(VIEW_HELD)
+  }
   source flow/path_probe.tcl
 }
 
@@ -220,6 +258,7 @@ if {$step eq "model"} {
   set name vaf_${mode}_$corner
   read_sdc $work/vaf_${mode}_model.sdc
   read_spef $views/vaf_$corner.spef
+  held_slews $work/held_${mode}_$corner.tsv
   write_timing_model -library_name $name -cell_name vaf $work/$name.lib
 
   # the first line names this script in place of the writer's own

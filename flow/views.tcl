@@ -49,39 +49,41 @@ proc subtract {rects hole} {
   return $left
 }
 
-# This timer leaves the arc of an input that the mode holds constant out of a cell's late output
-# slew; sign-off's timer merges the held net's slew into it, and so does the open timer that
-# reproduces sign-off. That timer lists the outputs whose late slew a held input sets, with their
-# slews (flow/port_timing.tcl, held step), and they are set here, so that the model times those
-# cells as sign-off does. A list may name no pin (where no held input sets a late slew), but each
-# line must name a pin of the layout.
+# This timer leaves the arc of an input that the mode holds constant out of a cell's output
+# slews; sign-off's timer merges the held net's slew into them, and so does the open timer that
+# reproduces sign-off. That timer lists the outputs whose late or early slew a held input sets,
+# with those slews (flow/port_timing.tcl, held step), and they are set here, so that the model
+# times those cells as sign-off does. A list may name no pin (where no held input sets a slew),
+# but each line must name a side and a pin of the layout.
 proc held_slews {path} {
   set file [open $path]
   set header 0
-  set pins 0
+  set count [dict create late 0 early 0]
   while {[gets $file line] >= 0} {
     if {[string match #* $line]} {
       incr header
       continue
     }
     set fields [split $line \t]
-    if {[llength $fields] != 3} {
+    if {[llength $fields] != 4 || [lindex $fields 0] ni {late early}} {
       error "held slews: unparsed line in $path: $line"
     }
-    lassign $fields name rise fall
+    lassign $fields side name rise fall
     set pin [get_pins -quiet $name]
     if {[llength $pin] != 1} {
       error "held slews: no pin $name in the layout"
     }
-    set_assigned_transition -rise -max $rise $pin
-    set_assigned_transition -fall -max $fall $pin
-    incr pins
+    set option [expr {$side eq "late" ? "-max" : "-min"}]
+    set_assigned_transition -rise $option $rise $pin
+    set_assigned_transition -fall $option $fall $pin
+    dict incr count $side
   }
   close $file
   if {$header != 1} {
     error "held slews: $path is not a list of the held step"
   }
-  puts "views: held inputs, late slews set at $pins outputs from [file tail $path]"
+  puts "views: held inputs, slews set at [dict get $count late] outputs late and [dict get $count early] early\
+    from [file tail $path]"
 }
 
 proc box_of {shape} {

@@ -37,9 +37,7 @@ Hand-off views
        GPU with the block as a cell
    * - Liberty, shift mode (SS, FF)
      - timing model of scan shift, for setup at SS and hold at FF of scan
-       chains joined between copies. At SS the late arcs of ``apb_ready``
-       from ``pclk`` lie 3.3 ps (rise) and 3.7 ps (fall) below flat timing,
-       against the 2 ps that the view check allows (see below)
+       chains joined between copies
    * - Routed netlist
      - flat timing and gate-level simulation
    * - SPEF, one per corner
@@ -52,14 +50,14 @@ Hand-off views
 
 The Liberty models hold no driver on the inputs, because the GPU brings its
 own. The ``shift`` mode can also be timed flat from the routed netlist, its SPEF
-and the ``shift`` SDC. The shift model at SS is the one view that fails its
-check: in shift mode the last gate before ``apb_ready`` has its other input held
-constant, and the timer that wrote the model gives that input no slew, while the
-open timer that reproduces sign-off's figures gives it 91.5 ps and carries it to
-the gate's output. A GPU timed flat with the sign-off timer therefore sees
-``apb_ready`` up to 3.7 ps later than the model says. In shift mode that output
-had 5.85 ns of setup slack at sign-off (signoff-03), against the 4 ns tester
-budget.
+and the ``shift`` SDC. Each model was checked port by port against the open
+timer that reproduces sign-off's port slacks on the routed layout (run
+views-03): no late arc lies more than 1.66 ps below flat timing (``axi_arid[1]``
+from ``clk``), every early arc is 0.20 to 8.57 ps earlier than flat timing, and setup
+and hold checks are 3 to 29 ps pessimistic. The models take the slews that
+sign-off's timer gives gates with an input that the mode holds constant (in the
+``shift`` mode, the last gate before ``apb_ready``), so they agree with flat
+timing there.
 
 Pins
 ====

@@ -15,10 +15,9 @@ TOKEN = re.compile(r'/\*.*?\*/|"(?:\\.|[^"\\])*"|\\\n|[{}();:,]|[^\s{}();:,"]+',
 
 # how far the model may lie from the timer's figure, in ps: a model may be pessimistic by the spread that the
 # router's timer puts between early and late wires (sign-off's timer has none), and optimistic only by the
-# linear interpolation of its tables. The shift model at SS misses this on apb_ready (3.3 ps rise, 3.7 ps fall
-# optimistic): on its last gate the model writer's session gives the input that shift mode holds constant a
-# slew of 0.5 ps, where the open timer, like sign-off, gives it 91.5 ps and merges it into the gate's output
-# slew (make probe-port-path). That miss stands
+# linear interpolation of its tables and the block's own wire to an output pin, which the model's table leaves
+# out. The model writer's session is given the late slews that held inputs set in sign-off's timer (the held
+# step of flow/port_timing.tcl), without which the shift model at SS was 3.7 ps optimistic on apb_ready
 OPTIMISTIC_PS = 2.0
 PESSIMISTIC_PS = 30.0
 # the session against sign-off's own slacks, which are printed to 1 fs

@@ -15,3 +15,4 @@ signoff-02,signoff,48.4,784.9,6.7,8,0,14631,74146
 route-04,finish,22.0,,8.1,13,0,14731,78277
 signoff-03,signoff,27.2,783.9,5.8,13,0,14610,74136
 signoff-04,signoff,27.2,783.9,5.8,13,0,14610,74136
+signoff-05,signoff,27.2,783.9,5.8,13,0,14610,74136

@@ -8,12 +8,13 @@ launch with their slot. Configuration is over APB4 on its own clock.
 
 ![layout](doc/layout.png)
 
-**Status: signed off, release 1.0.** The release run signoff-04 (`make signoff SIGNOFF_FLAGS=--release` from a
-clean checkout of commit de46590, with `build/` empty) ended with SIGNOFF PASS: 30 checks passed, none failed,
+**Status: signed off, release 1.0.1.** The release run signoff-05 (`make signoff SIGNOFF_FLAGS=--release` from a
+clean checkout of commit 05f4fde, with `build/` empty) ended with SIGNOFF PASS: 30 checks passed, none failed,
 nothing is pending, and every figure agreed with the recorded run signoff-03 (`signoff run signoff/vaf.toml
---record`, commit 0b24950), whose layout it rebuilt byte for byte. Every own check passed on that layout. The
-figures below come from signoff-03 and equal signoff-04's, unless another run is named. The records are
-[runs/signoff-03.rst](runs/signoff-03.rst) and [runs/signoff-04.rst](runs/signoff-04.rst).
+--record`, commit 0b24950), whose layout scripts it shares. Every own check and every view check passed on that
+layout. The figures below come from signoff-03 and equal those of signoff-04 and signoff-05, unless another
+run is named. The records are [runs/signoff-03.rst](runs/signoff-03.rst), [runs/signoff-04.rst](runs/signoff-04.rst)
+and [runs/signoff-05.rst](runs/signoff-05.rst).
 
 **RTL freeze** is declared at commit 02b2b0f, with SLOTS 24, the legal value nearest the planned 50,000 logic
 cells in the trial synthesis (run synth-01). The 47% starting utilization of that RTL's netlist gave the outline:
@@ -59,22 +60,15 @@ The integration notes for the GPU team are [doc/integration.rst](doc/integration
 Open items:
 - The VSS drop at the clock buffer of line buffer macro 2 keeps 0.065 points (0.45 mV) under the 1.6% limit at
   clock cells. A VSS revision at the north edge is the next step if the layout moves.
-- The shift-mode timing model at SS fails its own check on `apb_ready` from `pclk`, whose late arcs read 3.3 ps
-  (rise) and 3.7 ps (fall) optimistic against the timer, where 2 ps is allowed (run views-01). Run views-02
-  (`make probe-port-path`) found the cause in the two timers: the last NOR2 before the port has its other input
-  held constant in shift mode; the session that writes the model gives that input a slew of 0.5 ps, while the
-  open timer, which reproduces sign-off's slacks, gives it 91.5 ps and carries it to the gate's output (27.8 ps
-  against 16.2 ps). That makes the output buffer 2.8 ps slower in the timer. The other 0.5 ps is the block's
-  own 0.21 fF of wire to the pin, which the model's table leaves out at the 10 fF load. The table
-  interpolation, first named as the cause, adds under 0.1 ps. The open timer's model writer, tried in its place,
-  missed more arcs (views-02). The bound stays at 2 ps and the miss stays open. The functional models at SS,
-  TT and FF and the shift model at FF pass.
 - The register files have typical timing and an assumed 3 mW each, so paths through them and the power and drop
   figures are estimates, as the notes of every sign-off run say.
 
-## Release 1.0
+## Release 1.0.1
 
-Release 1.0 is commit de46590, signed off by run signoff-04. `make signoff` builds the hand-off views into
+Release 1.0.1 is commit 05f4fde, signed off by run signoff-05. It has the layout of release 1.0 (commit de46590,
+run signoff-04) and new timing models: the session that writes them is now given the slews that inputs held
+constant by the mode set in sign-off's timer (run views-03), and the shift model at SS, which failed its check in
+1.0 (3.7 ps optimistic on `apb_ready`), passes. `make signoff` builds the hand-off views into
 `build/pnr/views/`: the merged GDS, the LEF abstract, timing models of the functional mode at SS, TT and FF and of
 shift at SS and FF, routed netlists with and without physical cells, SPEF per corner from sign-off's extraction,
 the signed-off SDC, the drop maps and the virus activity (SAIF). The abstract and the timing models are also
@@ -83,8 +77,9 @@ are [doc/integration.rst](doc/integration.rst).
 
 Closed: every sign-off check, the own checks (scan shift through all 16 chains, four-state control outputs, skew
 with macro pins at SS and FF, SLVT share, utilization, IR at clock cells and macros, the pin map), and the view
-checks of the LEF, the functional models, the shift model at FF, the netlist (equivalence), the SPEF, the SDC and
-the drop maps (run views-01). Open: the shift model at SS (one output 3.7 ps optimistic) and the small VSS margin at the macro clock buffers, as listed above.
+checks of the LEF, the five timing models, the netlist (equivalence), the SPEF, the SDC and the drop maps, with
+each check seen to fail on a faulty view (signoff-05). Open: the small VSS margin at the macro clock buffers and
+the estimates, as listed above.
 
 ## Using the repository
 

@@ -51,6 +51,10 @@ ci:
 # SIGNOFF_FLAGS may add --record or --release
 SIGNOFF_FLAGS ?=
 
+# drop at clock buffers, clock gates and macros at virus power: the specification's 2% at 1.25 times is 1.6%, and
+# release 1.1 leaves the GPU level 0.5% of it, which is 1.2%
+IR_CLOCK_MACRO_PCT ?= 1.2
+
 # the timing models are written with sign-off's parasitics, so its extraction runs first; the drop maps and the
 # activity need the whole run
 signoff: $(MACRO_VIEWS) $(PNR_DIR)/final.gds
@@ -61,5 +65,5 @@ signoff: $(MACRO_VIEWS) $(PNR_DIR)/final.gds
 	python3 scripts/ir_clock_macro.py --def $(PNR_DIR)/final.def --voltages $(BUILD)/signoff/vaf/ir \
 	  --activity "sign-off virus window" --sources $(PNR_DIR)/power_sources.toml \
 	  --site $$(sed -n 's/^monitor keep-out: centre //p' $(PNR_DIR)/1_floorplan.log) \
-	  --clock-tree --maps $(BUILD)/signoff/ir_maps
+	  --clock-tree --limit-pct $(IR_CLOCK_MACRO_PCT) --maps $(BUILD)/signoff/ir_maps
 	$(MAKE) views check-views

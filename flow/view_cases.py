@@ -50,6 +50,35 @@ def lef_opening_closed(source, target):
     write(target, text)
 
 
+def lef_pad_moved(source, target):
+    # VDD's M9 straps cut away under the VDD bump pad north-east of the die centre (50 um pitch,
+    # 16 um pad), as if the pad had left its straps
+    text = read(source)
+    size = re.search(r"SIZE (\S+) BY (\S+) ;", text)
+    if not size:
+        raise CaseError("lef_pad_moved: no SIZE")
+    pad_x0, pad_y0 = float(size.group(1)) / 2 + 25.0 - 8.0, float(size.group(2)) / 2 + 25.0 - 8.0
+    pad_x1, pad_y1 = pad_x0 + 16.0, pad_y0 + 16.0
+    cuts = []
+
+    def cut(found):
+        x0, y0, x1, y1 = (float(value) for value in found.group(2, 3, 4, 5))
+        if x1 <= pad_x0 or x0 >= pad_x1 or y1 <= pad_y0 or y0 >= pad_y1:
+            return found.group(0)
+        cuts.append(found.group(0))
+        kept = [(x0, y0, x1, min(y1, pad_y0)), (x0, max(y0, pad_y1), x1, y1)]
+        return "".join(f"{found.group(1)}RECT {left:g} {bottom:.3f} {right:g} {top:.3f} ;\n"
+                       for left, bottom, right, top in kept if top > bottom)
+
+    def straps(found):
+        return found.group(1) + re.sub(r"( +)RECT (\S+) (\S+) (\S+) (\S+) ;\n", cut, found.group(2))
+
+    text = replace_once(text, r"(PIN VDD.*?      LAYER M9 ;\n)((?:        RECT [^\n]*\n)+)", straps, "lef_pad_moved")
+    if not cuts:
+        raise CaseError("lef_pad_moved: no VDD strap on M9 under the pad")
+    write(target, text)
+
+
 def lib_arc_changed(source, target):
     # the first setup value of idx_valid 40 ps smaller, an optimistic model
     def lowered(found):
@@ -101,8 +130,8 @@ def netlist_gate_changed(source, target):
 
 
 CASES = {function.__name__: function for function in (
-    lef_pin_moved, lef_supply_layer_missing, lef_opening_closed, lib_arc_changed, lib_arc_missing, spef_net_renamed,
-    spef_net_dropped, sdc_changed, ir_worst_changed, netlist_gate_changed)}
+    lef_pin_moved, lef_supply_layer_missing, lef_opening_closed, lef_pad_moved, lib_arc_changed, lib_arc_missing,
+    spef_net_renamed, spef_net_dropped, sdc_changed, ir_worst_changed, netlist_gate_changed)}
 
 
 def main():

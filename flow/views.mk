@@ -15,7 +15,7 @@ VIEW_FILES := $(VIEWS_DIR)/vaf.gds $(VIEWS_DIR)/vaf.lef $(VIEWS_DIR)/vaf.v $(VIE
   $(VIEW_SDC) $(VIEWS_DIR)/ir/ir_clock_macro.log $(VIEWS_DIR)/activity/virus.saif $(VIEWS_DIR)/README.rst
 
 .PHONY: views views-models check-views check-lef check-liberty check-netlist-view check-spef check-sdc-view check-ir-view \
-  check-views-bad-inputs check-netlist-view-bad-input
+  check-views-bad-inputs check-netlist-view-bad-input check-abstract
 
 views: $(VIEW_FILES)
 
@@ -82,7 +82,7 @@ $(VIEWS_DIR)/ir/ir_clock_macro.log: scripts/ir_clock_macro.py flow/signoff_run.p
 	@rm -f $(@D)/VDD_drop.png $(@D)/VSS_drop.png
 	python3 scripts/ir_clock_macro.py --def $(PNR_DIR)/final.def --voltages $(SIGNOFF_DIR)/ir \
 	  --activity "sign-off run $(notdir $(SIGNOFF_DIR)), test=virus" --sources $(PNR_DIR)/power_sources.toml \
-	  --clock-tree --maps $(@D) > $@.new 2>&1; tail -n 1 $@.new
+	  --clock-tree --limit-pct $(IR_CLOCK_MACRO_PCT) --maps $(@D) > $@.new 2>&1; tail -n 1 $@.new
 	@mv $@.new $@
 	@grep -E '^(VDD|VSS) all instances|^maps' $@ && test -f $(@D)/VDD_drop.png && test -f $(@D)/VSS_drop.png \
 	  || { cat $@; rm -f $@; exit 1; }
@@ -98,10 +98,22 @@ $(VIEWS_DIR)/README.rst: views/README.rst
 	cp $< $@
 
 # checks of the views
-check-views: check-lef check-liberty check-netlist-view check-spef check-sdc-view check-ir-view
+check-views: check-lef check-abstract check-liberty check-netlist-view check-spef check-sdc-view check-ir-view
 
 check-lef: $(VIEWS_DIR)/vaf.lef $(PNR_DIR)/final.def
 	python3 scripts/check_lef.py $^
+
+# the abstract against the floorplan of release 1.0.1, whose commit is the reference
+ABSTRACT_REFERENCE ?= 05f4fde
+ABSTRACT_REFERENCE_LEF := $(VIEW_WORK)/release_1.0.1.lef
+WRITE_ABSTRACT_REFERENCE = mkdir -p $(VIEW_WORK) \
+  && git show $(ABSTRACT_REFERENCE):views/vaf.lef > $(ABSTRACT_REFERENCE_LEF) \
+  || { rm -f $(ABSTRACT_REFERENCE_LEF); echo "compare_abstract: FAIL: no views/vaf.lef at commit $(ABSTRACT_REFERENCE)"; \
+       exit 1; }
+
+check-abstract: $(VIEWS_DIR)/vaf.lef
+	@$(WRITE_ABSTRACT_REFERENCE)
+	python3 scripts/compare_abstract.py $(ABSTRACT_REFERENCE_LEF) $(VIEWS_DIR)/vaf.lef
 
 # each model against its own timing of the ports in a session of the open timer, which also
 # times sign-off's port paths to show that it reads the layout as sign-off did
@@ -162,7 +174,7 @@ CHECK_LIBERTY_SS = python3 scripts/check_liberty.py --model $(VIEW_WORK)/ports_f
 check-views-bad-inputs: $(VIEWS_DIR)/vaf.lef $(VIEWS_DIR)/vaf_func_SS.lib $(VIEWS_DIR)/vaf_SS.spef $(VIEW_SDC) \
   $(VIEWS_DIR)/ir/ir_clock_macro.log $(VIEW_WORK)/ports_func_SS_model.tsv $(PNR_DIR)/final.def
 	@mkdir -p $(VIEW_CASES)
-	@for case in lef_pin_moved lef_supply_layer_missing lef_opening_closed; do \
+	@for case in lef_pin_moved lef_supply_layer_missing lef_opening_closed lef_pad_moved; do \
 	  $(VIEW_CASE) $$case $(VIEWS_DIR)/vaf.lef $(VIEW_CASES)/$$case.lef > /dev/null || exit 1; done
 	@for case in lib_arc_changed lib_arc_missing; do \
 	  $(VIEW_CASE) $$case $(VIEWS_DIR)/vaf_func_SS.lib $(VIEW_CASES)/$$case.lib > /dev/null || exit 1; done
@@ -173,6 +185,9 @@ check-views-bad-inputs: $(VIEWS_DIR)/vaf.lef $(VIEWS_DIR)/vaf_func_SS.lib $(VIEW
 	$(call view_must_fail,python3 scripts/check_lef.py $(VIEW_CASES)/lef_pin_moved.lef $(PNR_DIR)/final.def,lef_pin_moved)
 	$(call view_must_fail,python3 scripts/check_lef.py $(VIEW_CASES)/lef_supply_layer_missing.lef $(PNR_DIR)/final.def,lef_supply_layer_missing)
 	$(call view_must_fail,python3 scripts/check_lef.py $(VIEW_CASES)/lef_opening_closed.lef $(PNR_DIR)/final.def,lef_opening_closed)
+	@$(WRITE_ABSTRACT_REFERENCE)
+	$(call view_must_fail,python3 scripts/compare_abstract.py $(ABSTRACT_REFERENCE_LEF) $(VIEW_CASES)/lef_pin_moved.lef,abstract_pin_moved)
+	$(call view_must_fail,python3 scripts/compare_abstract.py $(ABSTRACT_REFERENCE_LEF) $(VIEW_CASES)/lef_pad_moved.lef,abstract_pad_moved)
 	$(call view_must_fail,$(CHECK_LIBERTY_SS) $(VIEW_CASES)/lib_arc_changed.lib,lib_arc_changed)
 	$(call view_must_fail,$(CHECK_LIBERTY_SS) $(VIEW_CASES)/lib_arc_missing.lib,lib_arc_missing)
 	$(call view_must_fail,python3 scripts/check_spef.py --netlist $(VIEWS_DIR)/vaf.v --def $(PNR_DIR)/final.def \

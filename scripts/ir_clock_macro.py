@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Static drop at every clock buffer, clock gate and macro, against the specification's 2% at 1.25 times virus power.
+"""Static drop at every clock buffer, clock gate and macro at virus power, against a bound (default the specification's 2% at 1.25 times).
 
 The voltage files are sign-off's ir/VDD.voltage.csv and ir/VSS.voltage.csv, or those of scripts/ir_drop.tcl.
 """

@@ -24,6 +24,12 @@ sdc = ["constraints/shift.sdc"]
 from_ns = "virus_window_start_ns"
 to_ns = "virus_window_end_ns"
 
+# release 1.1 leaves the GPU level 1% of the 3% at every cell, at 1.25 times virus power, so the block's own
+# drop at virus power stays within 1.6%
+[[goal]]
+figure = "ir_drop_pct"
+max = 1.6
+
 # the kit's register files have a typical view only; these copies lack its power tables, so that power analysis
 # counts the specification's 3 mW for each instance
 [[macro]]

@@ -1,4 +1,5 @@
-# usage: IR_DEF=DEF IR_OUT=DIR IR_SOURCES=power_sources.toml [IR_SCALE=1.25] [IR_NETS=VDD] openroad -exit scripts/ir_drop.tcl
+# usage: IR_DEF=DEF IR_OUT=DIR IR_SOURCES=power_sources.toml [IR_SCALE=1.25] [IR_NETS=VDD] [IR_RESISTANCE='factor layers']
+#   [IR_ONLY=instances] openroad -exit scripts/ir_drop.tcl
 # DIR holds power.tsv from scripts/ir_power.tcl and takes NET.voltage.csv and NET.current.csv
 
 foreach name {IR_DEF IR_OUT IR_SOURCES} {
@@ -28,6 +29,19 @@ set resistances {
   M1 1.268 M2 0.832 M3 0.654 M4 0.487 M5 0.463 M6 0.380 M7 0.401 M8 0.401 M9 0.401
   V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3
 }
+# IR_RESISTANCE scales the named layers, as FACTOR LAYER..., to find where the drop lies
+if {[info exists ::env(IR_RESISTANCE)]} {
+  set layers [lassign $::env(IR_RESISTANCE) factor]
+  if {![string is double -strict $factor] || $factor <= 0 || [llength $layers] == 0} {
+    error "ir_drop: IR_RESISTANCE is not FACTOR LAYER...: $::env(IR_RESISTANCE)"
+  }
+  foreach layer $layers {
+    if {![dict exists $resistances $layer]} {
+      error "ir_drop: IR_RESISTANCE names $layer, which has no resistance here"
+    }
+    dict set resistances $layer [expr {[dict get $resistances $layer] * $factor}]
+  }
+}
 dict for {layer ohms} $resistances {
   [$tech findLayer $layer] setResistance $ohms
 }
@@ -54,6 +68,15 @@ if {[dict size $macro_mw] == 0} {
 foreach inst [$block getInsts] {
   set by_name([string map {\\ {}} [$inst getName]]) $inst
 }
+# IR_ONLY names the instances that draw current, to see where their current comes from
+if {[info exists ::env(IR_ONLY)]} {
+  set only $::env(IR_ONLY)
+  foreach name $only {
+    if {![info exists by_name($name)]} {
+      error "ir_drop: IR_ONLY names $name, which the design does not have"
+    }
+  }
+}
 set table [open $::env(IR_OUT)/power.tsv]
 gets $table
 set count 0
@@ -65,6 +88,10 @@ while {[gets $table line] >= 0} {
     error "ir_drop: power.tsv names $name, which the design does not have"
   }
   set inst $by_name($name)
+  if {[info exists only] && $name ni $only} {
+    incr count
+    continue
+  }
   set master [[$inst getMaster] getName]
   if {[dict exists $macro_mw $master]} {
     set watts [expr {$watts + [dict get $macro_mw $master] / 1e3}]

@@ -1,4 +1,4 @@
-# usage: IR_DEF=DEF IR_OUT=DIR IR_ACTIVITY=A IR_MACRO_VIEWS=DIR openroad -exit scripts/ir_power.tcl
+# usage: IR_DEF=DEF IR_OUT=DIR IR_ACTIVITY=A IR_MACRO_VIEWS=DIR [IR_SPEF=SPEF] openroad -exit scripts/ir_power.tcl
 # A is flat:DENSITY, tcl:FILE of set_power_activity commands, or vcd:FILE:SCOPE or saif:FILE:SCOPE of this netlist
 
 foreach name {IR_DEF IR_OUT IR_ACTIVITY IR_MACRO_VIEWS} {
@@ -34,7 +34,12 @@ read_liberty $::env(IR_MACRO_VIEWS)/fakeregfile_64x64.lib
 read_def $::env(IR_DEF)
 read_sdc constraints/func.sdc
 source $platform/setRC.tcl
-estimate_parasitics -placement
+# extracted wires where a routed design's SPEF is given (IR_SPEF), placement estimates otherwise
+if {[info exists ::env(IR_SPEF)] && $::env(IR_SPEF) ne ""} {
+  read_spef $::env(IR_SPEF)
+} else {
+  estimate_parasitics -placement
+}
 
 # activity
 set activity [split $::env(IR_ACTIVITY) :]

@@ -113,15 +113,21 @@ straps M8 VDD 1.0 [expr {2 * $top_pitch}] [expr {$vss_centre + $top_pitch}] -$re
 # row ends beside the macros
 # rows start about 2.2 um from each macro, up to a pitch short of the next M5 pair, and
 # their thin rails feed a cell at the row end poorly (the tree puts a buffer at each
-# macro's clock pin), so each side of a macro gets an M5 pair inside the rows
+# macro's clock pin), so each side of a macro gets two M5 pairs inside the rows, 1.35 um
+# apart. Each pair is one stripe of both nets, because the grid builder silently drops a
+# one-strap stripe of VSS.
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
   set box [$inst getBBox]
-  foreach side [list [expr {[ord::dbu_to_microns [$box xMin]] - 2.6}] [expr {[ord::dbu_to_microns [$box xMax]] + 2.6}]] {
-    straps M5 VDD 0.12 2.7 [expr {$side - 0.096}] 0 0
-    straps M5 VSS 0.12 2.7 [expr {$side + 0.096}] 0 0
+  set west [expr {[ord::dbu_to_microns [$box xMin]] - 2.6}]
+  set east [expr {[ord::dbu_to_microns [$box xMax]] + 2.6}]
+  foreach side [list $west [expr {$west - 1.35}] $east [expr {$east + 1.35}]] {
+    if {$side - 0.156 > $core_x0 + 0.5 && $side + 0.156 < $core_x1 - 0.5} {
+      add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset [expr {$side - 0.096 - $core_x0}] \
+        -number_of_straps 1
+    }
   }
 }
 
@@ -142,8 +148,108 @@ add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen
 
-# widen M8 and M9, then replace the vias below and between them by arrays that fill the
-# widened crossings
+# north of the last bump row
+# the line buffer macros and their channels lie up to 38 um beyond the last bump row and
+# draw about half of the block's power, so from the bottom of that row's pads to the core's
+# top M6 gets a pair between its regular pairs and M7 a strap of each net between its
+# regular straps. The grid builder can't confine a stripe to part of the core, so these
+# are drawn here and get their vias with the upper mesh's below.
+set north_y0 [expr {[lindex [lsort -real -index 2 $sites] end 2] - $bump_pad / 2.0}]
+set north_y1 [expr {$core_y1 - 0.5}]
+proc supply_box {net layer x0 y0 x1 y1} {
+  set swire [lindex [[[ord::get_db_block] findNet $net] getSWires] 0]
+  odb::dbSBox_create $swire [[ord::get_db_tech] findLayer $layer] [ord::microns_to_dbu $x0] [ord::microns_to_dbu $y0] \
+    [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1] STRIPE
+}
+
+# the M6 pairs stop short of the macros' pin edges, where the router climbs from the M4
+# pins and met end-of-line faults on M5 beside them
+set spans [list [list [expr {$core_x0 + 0.5}] [expr {$core_x1 - 0.5}]]]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set pin_x {}
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+      set pin_box [$iterm getBBox]
+      lappend pin_x [ord::dbu_to_microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+    }
+  }
+  if {[llength $pin_x] == 0} {
+    error "macro [$inst getName] has no signal pin"
+  }
+  set centre [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set mean [expr {[tcl::mathop::+ {*}$pin_x] / [llength $pin_x]}]
+  set edge [ord::dbu_to_microns [expr {$mean < $centre ? [$box xMin] : [$box xMax]}]]
+  set gap [expr {$mean < $centre ? [list [expr {$edge - 1.5}] [expr {$edge + 1.0}]] : [list [expr {$edge - 1.0}] [expr {$edge + 1.5}]]}]
+  set kept {}
+  foreach span $spans {
+    lassign $span left right
+    if {[lindex $gap 1] <= $left || [lindex $gap 0] >= $right} {
+      lappend kept $span
+      continue
+    }
+    if {[lindex $gap 0] > $left} {
+      lappend kept [list $left [lindex $gap 0]]
+    }
+    if {[lindex $gap 1] < $right} {
+      lappend kept [list [lindex $gap 1] $right]
+    }
+  }
+  set spans $kept
+}
+set north_m6 0
+for {set bottom [expr {$core_y0 + 0.513 + 2.7}]} {$bottom + 0.672 < $north_y1} {set bottom [expr {$bottom + 5.4}]} {
+  if {$bottom < $north_y0} {
+    continue
+  }
+  foreach span $spans {
+    lassign $span left right
+    supply_box VDD M6 $left $bottom $right [expr {$bottom + 0.288}]
+    supply_box VSS M6 $left [expr {$bottom + 0.384}] $right [expr {$bottom + 0.672}]
+  }
+  incr north_m6
+}
+
+# an M7 strap keeps 0.6 um from every other one, such as those around the lost bump
+set m7_straps {}
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M7"} {
+        lappend m7_straps [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box xMax]]]
+      }
+    }
+  }
+}
+set north_m7 0
+set vdd_centre [expr {$monitor_x - $top_pitch / 4.0}]
+for {set k -$reach} {$k <= $reach} {incr k} {
+  foreach {net offset} [list VDD [expr {$top_pitch / 4.0}] VSS [expr {3.0 * $top_pitch / 4.0}]] {
+    set centre [expr {$vdd_centre + $k * $top_pitch + $offset}]
+    set x0 [expr {$centre - 0.272}]
+    set x1 [expr {$centre + 0.272}]
+    if {$x0 < $core_x0 + 0.5 || $x1 > $core_x1 - 0.5} {
+      continue
+    }
+    set clear 1
+    foreach strap $m7_straps {
+      if {[lindex $strap 1] > $x0 - 0.6 && [lindex $strap 0] < $x1 + 0.6} {
+        set clear 0
+      }
+    }
+    if {$clear} {
+      supply_box $net M7 $x0 $north_y0 $x1 $north_y1
+      incr north_m7
+    }
+  }
+}
+puts "north of the bump rows: $north_m6 M6 pairs, $north_m7 M7 straps"
+
+# widen M8 and M9, then make every via from M5 up again, so that the arrays fill the
+# widened crossings and the straps north of the bump rows are joined
 widen M8 2.0
 widen M9 2.0
 foreach net {VDD VSS} {
@@ -156,7 +262,7 @@ foreach net {VDD VSS} {
       if {$via eq "NULL"} {
         set via [$box getTechVia]
       }
-      if {[[$via getBottomLayer] getName] in {M7 M8}} {
+      if {[[$via getBottomLayer] getName] in {M5 M6 M7 M8}} {
         odb::dbSBox_destroy $box
       }
     }
@@ -164,6 +270,8 @@ foreach net {VDD VSS} {
 }
 pdngen -reset
 define_pdn_grid -existing
+add_pdn_connect -grid existing_grid -layers {M5 M6}
+add_pdn_connect -grid existing_grid -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid existing_grid -layers {M7 M8}
 add_pdn_connect -grid existing_grid -layers {M8 M9} -cut_pitch 0.114
 pdngen

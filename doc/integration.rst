@@ -13,7 +13,7 @@ in the vaf interface specification. This document gives what the GPU level
 needs to place, connect, time, test and power the copies.
 
 Figures from layout and sign-off name the sign-off run that made them (run
-record signoff-03). Figures marked (estimate) rest on the
+record signoff-06, release 1.1). Figures marked (estimate) rest on the
 register file macros, whose timing view is typical-only and whose power is an
 assumed 3 mW each.
 
@@ -58,6 +58,66 @@ and hold checks are 3 to 29 ps pessimistic. The models take the slews that
 sign-off's timer gives gates with an input that the mode holds constant (in the
 ``shift`` mode, the last gate before ``apb_ready``), so they agree with flat
 timing there.
+
+Changes in release 1.1
+======================
+
+Release 1.1 lowers the block's own static drop at the north edge, with the
+RTL, outline, signal pins, bump sites and monitor keep-out of release 1.0.1.
+Inside the block the row ends beside the macros got their missing VSS straps
+and a second M5 pair, and north of the last bump row M6 and M7 got a strap of
+each net between the regular ones (runs ir-04 and route-05). The clock tree and
+the routing were built again on that grid.
+
+- The LEF abstract is unchanged, its M8 and M9 supply pins included, so the
+  GPU's floorplan, grid and bumps need no change. ``make check-abstract``
+  compares it with release 1.0.1's (commit 05f4fde): the size, the 1,188
+  signal pins, the own-rail metal under each of the 7 supply pads and the
+  monitor's openings are the same.
+- The timing models were written again from the new routing. Every arc is still
+  there. At zero slew and 10 fF the arcs moved as the table gives, by under
+  2.1 ps on average.
+- The block's drop fell from 1.65% to 1.35% on VDD and from 1.92% to 1.39% on
+  VSS at 1.25 times virus power, which leaves the GPU level more, as the Power
+  section gives.
+
+.. list-table:: Largest changes of the timing models from release 1.0.1 (ps)
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Model
+     - Output later (late arc)
+     - Output earlier (early arc)
+     - Setup longer
+     - Hold longer
+   * - ``func`` SS
+     - +25.0 ``setup_valid``
+     - -12.6 ``setup_data[26]``
+     - +18.7 ``idx_index[9]``
+     - +18.2 ``axi_rid[5]``
+   * - ``func`` TT
+     - +16.6 ``setup_valid``
+     - -8.5 ``setup_data[7]``
+     - +13.4 ``idx_index[9]``
+     - +12.3 ``apb_wdata[17]``
+   * - ``func`` FF
+     - +11.5 ``setup_valid``
+     - -6.1 ``setup_data[7]``
+     - +10.6 ``idx_index[9]``
+     - +9.1 ``apb_wdata[17]``
+   * - ``shift`` SS
+     - +55.2 ``idx_ready``
+     - -12.6 ``setup_data[26]``
+     - +18.7 ``idx_index[9]``
+     - +18.2 ``axi_rid[5]``
+   * - ``shift`` FF
+     - +26.0 ``idx_ready``
+     - -6.1 ``setup_data[7]``
+     - +10.6 ``idx_index[9]``
+     - +9.1 ``apb_wdata[17]``
+
+``scripts/compare_models.py`` gives these from the committed models of both
+releases. Every port still meets its budget in sign-off (signoff-06).
 
 Pins
 ====
@@ -118,11 +178,11 @@ Uncertainty is 30 ps for setup and 8 ps for hold on both clocks, with a 5%
 on-chip variation derate on cells and wires and 10% on the register file
 macros.
 
-The block's clock tree is balanced inside the block. In signoff-03 its mean
-latency from the ``clk`` pin to the registers was 210.0 ps at SS, 155.2 ps at
-TT and 125.5 ps at FF, and 83.6 ps, 62.0 ps and 49.7 ps from ``pclk``. The
-skew of ``clk`` at the registers was 25.5 ps, and the port registers lay
-within 12.0 ps of the mean.
+The block's clock tree is balanced inside the block. In signoff-06 its mean
+latency from the ``clk`` pin to the registers was 211.8 ps at SS, 156.4 ps at
+TT and 126.3 ps at FF, and 83.7 ps, 62.1 ps and 49.8 ps from ``pclk``. The
+skew of ``clk`` at the registers was 27.8 ps, and the port registers lay
+within 13.0 ps of the mean.
 
 Resets
 ======
@@ -294,22 +354,22 @@ their output registers in the cycle they arrive. ``launch_ready`` goes
 furthest, through the converter's three stages. No output depends on an input
 in the same cycle.
 
-.. list-table:: Block figures, signoff-03
+.. list-table:: Block figures, signoff-06
    :header-rows: 1
    :widths: 60 40
 
    * - Figure
      - Value
    * - Worst setup slack, ``func``, SS
-     - +27.2 ps
+     - +45.7 ps
    * - Worst hold slack, ``func``, FF
-     - +5.8 ps, at a register file write-data pin (estimate)
+     - +5.9 ps, at an input register of the index port
    * - ``clk`` skew at the registers
-     - 25.5 ps
+     - 27.8 ps
    * - Port registers, farthest from the mean arrival
-     - 12.0 ps
+     - 13.0 ps
    * - Clock slew at the registers, TT
-     - 33.5 ps
+     - 31.7 ps
 
 Scan
 ====
@@ -318,7 +378,7 @@ Every flop is on one of 16 scan chains. Chains 0 to 14 shift on ``clk`` and
 chain 15 on ``pclk``. Each chain's ``scan_in`` and ``scan_out`` pins lie side by
 side on the south edge, the ``clk`` chains from west to east in the order of
 the strips they run through and chain 15 at the west end. The chain lengths
-below are those of the layout signed off in signoff-03, as its placement stage
+below are those of the layout signed off in signoff-06, as its placement stage
 stitched them.
 
 .. list-table:: Chains
@@ -421,20 +481,20 @@ lie at x 126.418 to 141.418 and 132.418 to 135.418, under the site at x 133.92.
      - Value
      - Run
    * - Power in the virus window, TT (estimate)
-     - 54.0 mW, about 77 mA per rail at 0.7 V
-     - signoff-03
+     - 54.1 mW, about 77 mA per rail at 0.7 V
+     - signoff-06
    * - Of that, the ten register file macros (estimate)
      - 30.2 mW
-     - signoff-03
+     - signoff-06
    * - Static drop from the block's bumps to its cells, virus window (estimate)
-     - VDD 1.32% (9.2 mV), VSS 1.54% (10.7 mV)
-     - signoff-03
+     - VDD 1.08% (7.6 mV), VSS 1.11% (7.8 mV)
+     - signoff-06
    * - The same at 1.25 times virus power (estimate)
-     - VDD 1.65%, VSS 1.92%
-     - signoff-03
+     - VDD 1.35%, VSS 1.39%
+     - signoff-06
    * - Worst clock cell or macro, virus window (estimate)
-     - VDD 1.32%, VSS 1.54%, both at macro clock buffers
-     - signoff-03
+     - VDD 1.08%, VSS 1.11%, both at macro clock buffers
+     - signoff-06
 
 The power figure is averaged over the virus window, the steady phase of the
 virus run between the markers that its testbench prints (1,311 to 4,193 ns of
@@ -442,15 +502,41 @@ the gate-level run). The macros are taken as 3 mW each at full rate, 30 mW for
 the ten, and the rest is the standard cells and clock tree.
 
 The specification allows 3% static drop per rail at 1.25 times the power-virus
-power, and the drops of the block and the GPU level add. With the block's own
-share above, the GPU level has 1.35% on VDD (9.4 mV) and 1.08% on VSS
-(7.6 mV) of 0.7 V from the package to the block's bumps at 1.25 times virus
-power (estimate). At clock buffers, clock gates and macros the limit is 2%. In
-signoff-03 the worst of these are the clock buffers at the clock pins of line
-buffer macros 3 (VDD, at 170.96, 125.55) and 2 (VSS, at 141.32, 125.82), which
-read 1.65% and 1.92% at 1.25 times virus power. The GPU level therefore has
-0.35% on VDD and 0.08% on VSS left at those cells, and its own drop to the
-block's bumps near the north edge must stay within that.
+power, and 2% at clock buffers, clock gates and macros, and the drops of the
+block and the GPU level add. The block's own share at 1.25 times virus power
+(estimate) and what it leaves the GPU level from the package to the block's
+bumps are:
+
+.. list-table:: Drop budget at 1.25 times virus power (% of 0.7 V)
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Where
+     - Block, release 1.0.1
+     - Block, release 1.1
+     - Left to the GPU level, release 1.1
+   * - every cell, VDD
+     - 1.65
+     - 1.35
+     - 1.65 (11.6 mV)
+   * - every cell, VSS
+     - 1.92
+     - 1.39
+     - 1.61 (11.3 mV)
+   * - clock buffers, clock gates, macros, VDD
+     - 1.65
+     - 1.35
+     - 0.65 (4.6 mV)
+   * - clock buffers, clock gates, macros, VSS
+     - 1.92
+     - 1.39
+     - 0.61 (4.3 mV)
+
+In both releases the worst cells are the clock buffers at the clock pins of
+line buffer macros 3 (VDD, at 170.96, 125.55) and 2 (VSS, at 141.32, 125.82),
+35 um north of the last bump row. The GPU level's own drop to the block's bumps
+near the north edge must stay within the last column. Release 1.1 was built to
+leave at least 0.5% at those cells and 1.0% at every cell.
 
 Placement of the copies
 =======================

@@ -902,9 +902,10 @@ hold every group that a stall stops, and the direct path fits the 533 ps
 inside budget with a buffer tree of about four levels, so no slice is added.
 No output depends on ``launch_ready`` in the same cycle, because
 ``launch_valid`` comes from a register. ``axi_arready`` and ``setup_ready`` are
-used in the same way, but each loads only its own output slice. In run
-signoff-03 the worst path from ``launch_ready`` has a setup slack of +159.2 ps
-at SS and a hold slack of +9.7 ps at FF.
+used in the same way, but each loads only its own output slice. On the
+layout of run signoff-06 the worst path from ``launch_ready`` has a setup slack
+of +161.4 ps at SS and a hold slack of +9.9 ps at FF (+159.2 ps and +9.7 ps in
+signoff-03), timed on sign-off's parasitics one corner at a time.
 
 Placement
 ---------

@@ -8,18 +8,19 @@ launch with their slot. Configuration is over APB4 on its own clock.
 
 ![layout](doc/layout.png)
 
-**Status: signed off, release 1.0.1.** The release run signoff-05 (`make signoff SIGNOFF_FLAGS=--release` from a
-clean checkout of commit 05f4fde, with `build/` empty) ended with SIGNOFF PASS: 30 checks passed, none failed,
-nothing is pending, and every figure agreed with the recorded run signoff-03 (`signoff run signoff/vaf.toml
---record`, commit 0b24950), whose layout scripts it shares. Every own check and every view check passed on that
-layout. The figures below come from signoff-03 and equal those of signoff-04 and signoff-05, unless another
-run is named. The records are [runs/signoff-03.rst](runs/signoff-03.rst), [runs/signoff-04.rst](runs/signoff-04.rst)
-and [runs/signoff-05.rst](runs/signoff-05.rst).
+**Status: release 1.1 recorded, release run pending.** Release 1.1 lowers the block's own static drop at the north
+edge with the same RTL, testbench, outline, pins and bumps as release 1.0.1. Its layout passed the recorded
+whole run signoff-06 (`signoff run signoff/vaf.toml --record`, commit 49f9497): SIGNOFF PASS, 29 checks passed,
+none failed, nothing pending, with the drop goal of release 1.1 in the configuration. Every own check passed on
+that layout. The figures below come from signoff-06 unless another run is named. The records are
+[runs/ir-04.rst](runs/ir-04.rst) (diagnosis and grid), [runs/route-05.rst](runs/route-05.rst) (layout) and
+[runs/signoff-06.rst](runs/signoff-06.rst). Release 1.0.1 (commit 05f4fde, run signoff-05) stays buildable from its
+commit.
 
 **RTL freeze** is declared at commit 02b2b0f, with SLOTS 24, the legal value nearest the planned 50,000 logic
 cells in the trial synthesis (run synth-01). The 47% starting utilization of that RTL's netlist gave the outline:
 a die of 217.836 x 130.680 um (28,466.8 um2) with a core of 213.516 x 126.360 um. The power grid was revised
-after freeze (run ir-03), and the clock tree and routing were rebuilt on it before signoff-03.
+after freeze (runs ir-03 and ir-04), and the clock tree and routing were rebuilt on it each time.
 
 ## Targets and results
 
@@ -29,39 +30,59 @@ that power in brackets.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock, SS 0.63 V 100 C, setup | 943 ps, 30 ps uncertainty, 5% OCV | +27.2 ps slack | signoff-03 | met |
-| Hold at SS and FF | 8 ps uncertainty | +5.8 ps (FF) | signoff-03 | met |
-| Shift mode, 100 MHz | 10 ns, 4 ns tester budget on every functional port | +783.9 ps setup, +5.8 ps hold | signoff-03 | met |
-| APB 100 MHz, asynchronous crossings | 943 ps max delay | timed, crossings check passes | signoff-03 | met |
-| Port budgets | index 470, AXI 470/510, launch and setup 380, return 425, APB 4 ns, scan 470 ps | in the SDC, sdc check 23 of 23 | signoff-03 | met |
-| `launch_ready` used unregistered (plan, Port budgets) | 380 ps outside | +159.2 ps setup at SS, +9.7 ps hold at FF | signoff-03 | met, exception stated |
-| Core clock skew | 80 ps | 25.5 ps (sign-off); own with macro pins: 68.1 ps SS, 42.3 ps FF | signoff-03, check-clock-skew | met |
-| Port registers against the mean arrival | 5% of the period (47.2 ps) | 12.0 ps | signoff-03 | met |
-| SLVT share | at most 35% | 1.8% of the final netlist (own) | check-slvt-final | met |
-| Power, virus window, TT | none (macros 3 mW each) | 54.0 mW, 30.2 mW of it in the ten macros (estimate) | signoff-03 | measured |
-| Static IR drop, VDD | 3% at 1.25 x virus power (2.4% at it) | 1.32% (1.65%) | signoff-03 | met |
-| Static IR drop, VSS | 3% at 1.25 x virus power (2.4% at it) | 1.54% (1.92%) | signoff-03 | met |
-| IR at clock buffers, clock gates, macros | 2% at 1.25 x virus power (1.6% at it) | VDD 1.32% (1.65%), VSS 1.54% (1.92%), both at macro clock buffers (own) | ir_clock_macro on signoff-03 | met |
-| IR within one bump pitch of the monitor | as above | VDD 0.93%, VSS 0.79% (own) | ir_clock_macro on signoff-03 | met |
+| Core clock, SS 0.63 V 100 C, setup | 943 ps, 30 ps uncertainty, 5% OCV | +45.7 ps slack | signoff-06 | met |
+| Hold at SS and FF | 8 ps uncertainty | +5.9 ps (FF) | signoff-06 | met |
+| Shift mode, 100 MHz | 10 ns, 4 ns tester budget on every functional port | +783.8 ps setup, +5.9 ps hold | signoff-06 | met |
+| APB 100 MHz, asynchronous crossings | 943 ps max delay | timed, crossings check passes | signoff-06 | met |
+| Port budgets | index 470, AXI 470/510, launch and setup 380, return 425, APB 4 ns, scan 470 ps | in the SDC, sdc check 23 of 23 | signoff-06 | met |
+| `launch_ready` used unregistered (plan, Port budgets) | 380 ps outside | +161.4 ps setup at SS, +9.9 ps hold at FF (own timer session on signoff-06's parasitics) | signoff-06 | met, exception stated |
+| Core clock skew | 80 ps | 27.8 ps (sign-off); own with macro pins: 69.1 ps SS, 42.1 ps FF | signoff-06, check-clock-skew | met |
+| Port registers against the mean arrival | 5% of the period (47.2 ps) | 13.0 ps | signoff-06 | met |
+| SLVT share | at most 35% | 1.6% of the final netlist (own) | check-slvt-final | met |
+| Power, virus window, TT | none (macros 3 mW each) | 54.1 mW, 30.2 mW of it in the ten macros (estimate) | signoff-06 | measured |
+| Static IR drop, VDD | 3% at 1.25 x virus power (2.4% at it) | 1.08% (1.35%) | signoff-06 | met |
+| Static IR drop, VSS | 3% at 1.25 x virus power (2.4% at it) | 1.11% (1.39%) | signoff-06 | met |
+| IR at clock buffers, clock gates, macros | 2% at 1.25 x virus power (1.6% at it) | VDD 1.08% (1.35%), VSS 1.11% (1.39%), both at macro clock buffers (own) | ir_clock_macro on signoff-06 | met |
+| IR within one bump pitch of the monitor | as above | VDD 0.86%, VSS 0.79% (own) | ir_clock_macro on signoff-06 | met |
+| Release 1.1: drop at every cell | 2.0% at 1.25 x virus power (1.6% at it), goal in the configuration | 1.11% (1.39%) | signoff-06 | met |
+| Release 1.1: drop at clock buffers, clock gates, macros | 1.5% at 1.25 x virus power (1.2% at it, own) | VDD 1.08% (1.35%), VSS 1.11% (1.39%) | ir_clock_macro on signoff-06 | met |
+| Release 1.1: floorplan of release 1.0.1 | outline, signal pins, bump pads, monitor openings | equal (own, 1,188 pins, 7 pads) | check-abstract | met |
 | Miss stream rate | 1 vertex a cycle | 1.0 | bench stream | met |
 | All-hit rate | 1 triangle a cycle | 1.0 | bench hits | met |
 | All-hit latency | 9 cycles | 9 | bench hits | met |
-| Starting utilization | 47% | 47.02% at the floorplan, 54.1% after routing (own) | check-utilization | met |
+| Starting utilization | 47% | 47.02% at the floorplan, 54.2% after routing (own) | check-utilization | met |
 | Scan | full scan, 16 chains | every one of the 16 chains (15 on clk, one on pclk) shifts a pattern through, 0 failing (own) | check-scan-final | met |
 | Control outputs after reset | never unknown | 0 unknown edges (own, four-state) | check-control-x | met |
-| Coverage | 90% of lines and branches | 99.8% lines, 99.5% branches | signoff-03 | met |
-| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 (19 of 20 in signoff-03; the survivor is caught since mutants-01) | mutants-01 | met |
-| Cells | about 50,000 (lock: 100,000) | 66,707 at synthesis, SLOTS 24 | signoff-03 | above the plan |
+| Coverage | 90% of lines and branches | 99.8% lines, 99.5% branches | signoff-06 | met |
+| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | signoff-06 | met |
+| Cells | about 50,000 (lock: 100,000) | 66,707 at synthesis, SLOTS 24 | signoff-06 | above the plan |
 
 The IR maps of the virus window are [doc/ir/VDD_drop.png](doc/ir/VDD_drop.png) and
-[doc/ir/VSS_drop.png](doc/ir/VSS_drop.png), drawn by `scripts/ir_clock_macro.py` from signoff-03's voltages.
+[doc/ir/VSS_drop.png](doc/ir/VSS_drop.png), drawn by `scripts/ir_clock_macro.py` from signoff-06's voltages.
 The integration notes for the GPU team are [doc/integration.rst](doc/integration.rst).
 
 Open items:
-- The VSS drop at the clock buffer of line buffer macro 2 keeps 0.065 points (0.45 mV) under the 1.6% limit at
-  clock cells. A VSS revision at the north edge is the next step if the layout moves.
 - The register files have typical timing and an assumed 3 mW each, so paths through them and the power and drop
   figures are estimates, as the notes of every sign-off run say.
+
+## Release 1.1
+
+Release 1.1 leaves the GPU level a usable share of the static drop near the north edge. The diagnosis (run ir-04)
+found that the grid builder had silently dropped the VSS strap of every row-end pair beside the macros, so the
+macros' clock buffers drew VSS along the cell rails, and that M8 and M9, at their width and pitch limits, carry
+six tenths of the drop there. The row ends now get two pairs of both nets, and north of the last bump row M6 and
+M7 get a strap of each net between the regular ones. The clock tree and routing were rebuilt on that grid
+(route-05). The abstract is unchanged and the timing models were rebuilt. What changed for integration is in
+[doc/integration.rst](doc/integration.rst), section Changes in release 1.1.
+
+| Where, at 1.25 x virus power | Release 1.0.1 (signoff-03) | Release 1.1 target | Release 1.1 (signoff-06) | Left to the GPU level |
+|---|---|---|---|---|
+| every clock buffer, clock gate and macro | VDD 1.65%, VSS 1.92% | at most 1.50% | VDD 1.35%, VSS 1.39% | VDD 0.65%, VSS 0.61% |
+| every cell | VDD 1.65%, VSS 1.92% | at most 2.00% | VDD 1.35%, VSS 1.39% | VDD 1.65%, VSS 1.61% |
+
+Closed in signoff-06: every sign-off check, the drop goal and every own check. The release run from a clean
+checkout (signoff-07), with the view checks and the comparison of the abstract with release 1.0.1's, is pending.
+Open: the estimates listed above.
 
 ## Release 1.0.1
 
@@ -78,8 +99,9 @@ are [doc/integration.rst](doc/integration.rst).
 Closed: every sign-off check, the own checks (scan shift through all 16 chains, four-state control outputs, skew
 with macro pins at SS and FF, SLVT share, utilization, IR at clock cells and macros, the pin map), and the view
 checks of the LEF, the five timing models, the netlist (equivalence), the SPEF, the SDC and the drop maps, with
-each check seen to fail on a faulty view (signoff-05). Open: the small VSS margin at the macro clock buffers and
-the estimates, as listed above.
+each check seen to fail on a faulty view (signoff-05). Its VSS drop at the clock buffer of line buffer macro 2
+kept only 0.065 points under the 1.6% limit at clock cells, which release 1.1 resolves. Release 1.0.1 is built
+from its own commit: `git checkout 05f4fde` and `make signoff`.
 
 ## Using the repository
 

@@ -175,3 +175,23 @@ The setup slack rose by 18.5 ps, because the worst path moved from the
 converter to the fetch generator in the new routing, and hold and skew stayed
 within 2.3 ps of release 1.0.1's. Power rose by 0.1 mW with the new clock and
 signal wiring.
+
+View checks on this layout (``make views check-views`` with this run's folder), all passed:
+
+::
+
+  check_lef: PASS, build/pnr/views/vaf.lef matches build/pnr/final.def
+  compare_abstract: PASS, build/pnr/views/vaf.lef keeps the floorplan of build/pnr/views/work/release_1.0.1.lef: 1188 signal pins compared, 7 bump sites checked (monitor at 83.918, 40.340), 2 openings on 9 layers
+  check_liberty: PASS, build/pnr/views/vaf_func_SS.lib
+  check_liberty: PASS, build/pnr/views/vaf_func_TT.lib
+  check_liberty: PASS, build/pnr/views/vaf_func_FF.lib
+  check_liberty: PASS, build/pnr/views/vaf_shift_SS.lib
+  check_liberty: PASS, build/pnr/views/vaf_shift_FF.lib
+  check_spef: PASS, every name agrees with build/pnr/views/vaf.v and every routed net has parasitics
+  check_sdc_view: PASS, build/pnr/views/sdc holds exactly these files, byte for byte
+  check_ir_maps: PASS, the maps' worst drops are sign-off's figures
+  netlist view against the RTL: no difference was found
+
+The Liberty check's worst late arc is 1.60 ps optimistic (func and shift at SS),
+within its 2 ps bound, and every early arc is pessimistic by 0.20 to 8.58 ps. The
+faulty-view cases were not run here. They run in the release run.

@@ -8,14 +8,17 @@ launch with their slot. Configuration is over APB4 on its own clock.
 
 ![layout](doc/layout.png)
 
-**Status: release 1.1 recorded, release run pending.** Release 1.1 lowers the block's own static drop at the north
-edge with the same RTL, testbench, outline, pins and bumps as release 1.0.1. Its layout passed the recorded
-whole run signoff-06 (`signoff run signoff/vaf.toml --record`, commit 49f9497): SIGNOFF PASS, 29 checks passed,
-none failed, nothing pending, with the drop goal of release 1.1 in the configuration. Every own check passed on
-that layout. The figures below come from signoff-06 unless another run is named. The records are
-[runs/ir-04.rst](runs/ir-04.rst) (diagnosis and grid), [runs/route-05.rst](runs/route-05.rst) (layout) and
-[runs/signoff-06.rst](runs/signoff-06.rst). Release 1.0.1 (commit 05f4fde, run signoff-05) stays buildable from its
-commit.
+**Status: signed off, release 1.1.** The release run signoff-07 (`make signoff SIGNOFF_FLAGS=--release` from a
+clean checkout of commit 56a2dd6, with `build/` empty) ended with SIGNOFF PASS: 29 checks passed, none failed,
+nothing is pending, rebuilt 7 of 7 and record 21 of 21, and its layout was byte for byte that of the recorded run
+signoff-06 (commit 49f9497). Its clone lay outside the folder of the testbench lock, so its lock check was not
+applicable; a lock-only run on the same commit passed, and continuous integration compares the lock. Every own
+check and view check passed, the comparison of the abstract with release 1.0.1's included. Release 1.1 lowers
+the block's own static drop at the north edge with the same RTL, testbench, outline, pins and bumps as release
+1.0.1. The figures below come from signoff-06 and equal signoff-07's. The records are
+[runs/ir-04.rst](runs/ir-04.rst) (diagnosis and grid), [runs/route-05.rst](runs/route-05.rst) (layout),
+[runs/signoff-06.rst](runs/signoff-06.rst) and [runs/signoff-07.rst](runs/signoff-07.rst). Release 1.0.1 (commit
+05f4fde, run signoff-05) stays buildable from its commit.
 
 **RTL freeze** is declared at commit 02b2b0f, with SLOTS 24, the legal value nearest the planned 50,000 logic
 cells in the trial synthesis (run synth-01). The 47% starting utilization of that RTL's netlist gave the outline:
@@ -80,9 +83,9 @@ M7 get a strap of each net between the regular ones. The clock tree and routing 
 | every clock buffer, clock gate and macro | VDD 1.65%, VSS 1.92% | at most 1.50% | VDD 1.35%, VSS 1.39% | VDD 0.65%, VSS 0.61% |
 | every cell | VDD 1.65%, VSS 1.92% | at most 2.00% | VDD 1.35%, VSS 1.39% | VDD 1.65%, VSS 1.61% |
 
-Closed in signoff-06: every sign-off check, the drop goal and every own check. The release run from a clean
-checkout (signoff-07), with the view checks and the comparison of the abstract with release 1.0.1's, is pending.
-Open: the estimates listed above.
+Release 1.1 is commit 56a2dd6, signed off by run signoff-07. Closed: every sign-off check, the drop goal, every
+own check (the 1.2% bound at clock cells and macros included) and every view check, with the abstract equal to
+release 1.0.1's. Open: the estimates listed above.
 
 ## Release 1.0.1
 

@@ -36,7 +36,7 @@ Own checks and view checks of the run, all passed:
   check_lef: PASS
   compare_abstract: PASS, 1188 signal pins compared, 7 bump sites checked
   check_liberty: PASS for func SS, TT, FF and shift SS, FF
-  eqcheck of the netlist view: No difference was found.
+  equivalence of the netlist view with the RTL: no difference was found
   check_spef: PASS
   check_sdc_view: PASS
   check_ir_maps: PASS

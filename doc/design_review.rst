@@ -6,7 +6,8 @@ The plan was reviewed against the requirements before design work began, with
 every finding shown by a failing case. Cases 10 to 15 come from a second
 review and are resolved in the interface specification. Cases 16 to 18 were
 found when the units first ran together in the testbench, and case 19 in the
-trial synthesis. A covering run is either a run of the testbench
+trial synthesis. Cases 20 to 26 were found in the review of the pipeline
+statistics change of release 1.2. A covering run is either a run of the testbench
 (``+test=`` and its name) or a flow or sign-off run with a record in the run
 table (synth-01, place-01, place-03, signoff-01).
 
@@ -210,6 +211,69 @@ table (synth-01, place-01, place-03, signoff-01).
        from the synthesized area at 47%, 219.89 x 132.03 um for the netlist
        of place-03, and was fixed at RTL freeze at 217.836 x 130.680 um.
      - synth-01, place-01, place-03, and the die of signoff-01
+   * - 20
+     - ``IA_VERTICES`` holds 0x100 and ``rst_n`` is held low for 34 cycles
+       with the ports idle. A counters' gate that opened only on an event or
+       a write stayed shut through the reset, so the first read after it
+       returned 0x100, and after power-up the counters kept random values.
+     - serious
+     - The counters' gate is also enabled by the core reset, as the
+       descriptor gates are.
+     - ``+test=resets`` (core reset alone with idle ports and in mid-traffic,
+       each followed by a counter read as the first access); the four-state
+       control check on the ECO layout is still to run
+   * - 21
+     - All-hit indexed lists raise ``IA_VERTICES`` by up to four a cycle, so
+       it wraps after about 1.0 s, not the four seconds first given for a
+       driver that extends it to 64 bits. After 4 s the driver's total was
+       short by 8.6e9.
+     - serious
+     - The interface specification gives a sampling period of at most 0.9 s.
+     - ``+test=hits`` (counters preset near 0xFFFF_FFFF, all-hit beats of
+       four lanes, wrap checked against the model)
+   * - 22
+     - A counters' gate hung on a leaf buffer drives 96 clock pins (about
+       44 fF) and arrives at least 50 ps after that leaf's registers, so the
+       own skew with macro pins, 69.1 ps, reads at least 91 ps. Keeping the
+       clock tree under ``[frozen]`` also fails, because the new sinks change
+       it.
+     - serious
+     - The gate is fed from a higher tree net chosen by latency, with leaf
+       buffers of at most 24 flops after it. ``[frozen]`` keeps the ports,
+       placement, pins, pin order and outline only.
+     - sign-off skew and the own skew check with macro pins at SS and FF on
+       the ECO layout, before and after (not yet run)
+   * - 23
+     - The register file is instantiated inside ``vaf_apb``, which had no
+       port for the events or the counters, and the lock held
+       ``vaf_apb.sv``. The change could not be written as planned.
+     - serious
+     - ``vaf_apb`` gains pass-through ports and leaves the lock.
+     - equivalence of the synthesized netlist with the RTL; the lock check in
+       continuous integration
+   * - 24
+     - The signed-off layout is filled, so no new cell fits without removing
+       fill, and removing it breaks the rule that no start cell is removed.
+     - minor
+     - The ECO starts from the routed database before fill and fills again.
+     - sign-off's frozen check on the ECO layout (not yet run)
+   * - 25
+     - Chains are stitched in strips of about 1,050 flops. About 100 new
+       flops near the register file joined to their nearest chain lengthen
+       it by about 10%, and shift time grows with it.
+     - minor
+     - The new flops join the chains whose strips hold or border them, and
+       the run record gives every chain's length before and after.
+     - the own scan check on the ECO layout, with chain lengths (not yet run)
+   * - 26
+     - An all-hit draw with ``setup_ready`` low. ``STATUS.busy`` reads 0
+       while up to 64 triangles are queued, so a read of ``IA_PRIMITIVES``
+       misses them.
+     - minor
+     - The interface specification states that ``IA_PRIMITIVES`` is final
+       for a draw once setup has taken its end of draw.
+     - ``+test=hits`` (counters read while setup is back-pressured and again
+       after the end of draw)
 
 Found sound in the first review: the 27 bits needed on the setup port, the
 512-bit launch beat, a reorder buffer entry within 128 bits, the macros'

@@ -902,6 +902,21 @@ APB4 with a 12-bit byte address, of which bits [1:0] are ignored.
      - RO
      - 0
      - [7:0] line address [39:32]
+   * - 0x01C
+     - ``IA_VERTICES``
+     - RW
+     - 0
+     - [31:0] active lanes of the index beats transferred
+   * - 0x020
+     - ``IA_PRIMITIVES``
+     - RW
+     - 0
+     - [31:0] triangles transferred on the setup port
+   * - 0x024
+     - ``VS_INVOCATIONS``
+     - RW
+     - 0
+     - [31:0] vertices launched
    * - 0x100 + 16n
      - ``DESC_BASE_LO(n)``
      - RW
@@ -931,6 +946,58 @@ last such launch, or one edge after a beat without misses leaves the index
 test. ``STATUS.axi_error`` is set by every line in error and stays set until
 software writes 1 to it.
 
+Pipeline statistics
+-------------------
+
+``IA_VERTICES``, ``IA_PRIMITIVES`` and ``VS_INVOCATIONS`` answer the
+pipeline statistics queries of the graphics APIs for this geometry engine.
+Each is a 32-bit count that wraps from 0xFFFF_FFFF to 0 and counts one kind
+of transfer:
+
+- ``IA_VERTICES`` adds, for every beat transferred on the index port, the
+  number of its active lanes (the ``idx_mask`` bits that are set), 0 to 4.
+- ``IA_PRIMITIVES`` adds 1 for every beat transferred on the setup port with
+  ``setup_data[18]`` (triangle valid) set. Beats that carry only a release
+  token or an end of draw are not counted.
+- ``VS_INVOCATIONS`` adds 1 for every transfer on the launch port with
+  ``launch_last`` set, which is one a vertex launched.
+
+Timing. A transfer takes place at the ``clk`` edge at which its valid and
+ready are both high; call that edge E. The access edge A of a register
+access is the core edge that performs it (see Access rules). A read includes
+every transfer with E <= A - 3 and none with E >= A - 2, so the first read
+that includes a transfer is performed three core edges after it. All three
+counters have this latency. The access edge is not visible at the ports. It
+lies between the core edge after the setup phase of the access and the
+``clk`` edge before ``apb_ready`` rises.
+
+A write forms the new value from the strobed bytes, as for every register,
+and replaces the count at A. Transfers with E <= A - 2 are lost with the old
+value: those with E = A - 2, which would have been added at A, are not
+counted. Transfers with E >= A - 1 are added to the written value. Software
+clears a counter by writing 0. The counters take any value, so a write to
+them never sets ``apb_slverr``.
+
+A core reset (``rst_n``) clears the three counters, and the transfers on
+their way to them are dropped. The counters' clock gate is also enabled by
+the core reset, so the counters clear with the ports idle. An APB reset
+(``presetn``) alone leaves them unchanged.
+
+Use by a driver:
+
+- ``IA_VERTICES`` minus ``VS_INVOCATIONS`` is the number of active lanes
+  served without a launch: the hits, and the lanes that took an earlier lane's
+  slot in the same beat. It is exact once ``STATUS.busy`` reads 0 with the
+  index source idle since before that read, and the counters are read after
+  that ``STATUS`` read.
+- ``IA_PRIMITIVES`` counts at the setup port, so it is final for a draw only
+  once setup has taken that draw's end of draw. ``STATUS.busy`` can read 0
+  while triangles of an all-hit draw still wait in the setup queue, for
+  example while ``setup_ready`` is low.
+- ``IA_VERTICES`` can rise by four a cycle, so at 1.06 GHz it can come round
+  to a sampled value again 2^32 / 4 cycles, about 1.01 s, after the sample. A driver that extends the counters to 64
+  bits samples each at least every 0.9 s.
+
 Access rules
 ------------
 
@@ -945,7 +1012,7 @@ Access rules
   ``apb_strb[0]`` set. It never sets ``apb_slverr``.
 - A write to ``ID``, ``SLOTS``, ``ERR_ADDR_LO`` or ``ERR_ADDR_HI`` is refused
   with ``apb_slverr`` and changes nothing.
-- An access to an address outside the map (0x01C to 0x0FF and 0x200 to 0xFFF)
+- An access to an address outside the map (0x028 to 0x0FF and 0x200 to 0xFFF)
   sets ``apb_slverr``. A read returns zero and a write changes nothing.
 - ``apb_rdata`` is zero on every write.
 
@@ -982,7 +1049,9 @@ reset follows the pin directly.
      - APB domain
      - Ports
    * - ``rst_n`` alone
-     - All state and every register return to their reset values. The
+     - All state and every register return to their reset values, the
+       statistics counters included, and transfers on their way to the
+       counters are dropped. The
        credit count is ``SLOTS``, every line is free, the released FIFO
        holds 0 to ``SLOTS`` - 1 and every tag is invalid.
      - Keeps running. An access that the core acknowledged before the reset
@@ -996,8 +1065,9 @@ reset follows the pin directly.
        token and credit with it. No R beat, and no credit for a token sent,
        before the reset arrives after it.
    * - ``presetn`` alone
-     - Keeps running with its registers. A crossing half done completes its
-       handshake on the core side.
+     - Keeps running with its registers, the statistics counters
+       included. A crossing half done completes its handshake on the core
+       side.
      - The APB slave and its synchronizers reset. The next access waits
        until the core's acknowledge of the last crossing is low.
      - ``apb_ready`` is low. An access in progress is abandoned. It may or
@@ -1088,6 +1158,18 @@ Requests that meet
        the index port stalls when the setup queue is full. Release pauses
        while five tokens wait, and misses stall when no released slot is
        left above the reserve.
+   * - A write to a statistics counter and a transfer that it counts
+     - The write replaces the count at its access edge A. A transfer at
+       E = A - 2, which would be added at A, is not counted, and earlier
+       transfers are lost with the old value. Transfers at E >= A - 1 are
+       added to the written value.
+   * - Read of ``IA_PRIMITIVES`` while ``setup_ready`` is low
+     - Returns the triangles transferred so far. Triangles queued in the
+       block are counted when setup takes them, so the count of a draw is
+       final once its end of draw has been transferred.
+   * - Core reset while the ports are idle
+     - The counters clear all the same, since the core reset also opens
+       their clock gate. The first read after the reset returns 0.
    * - ``launch_ready`` low for a long time
      - Reads and line arrivals go on until the reorder buffer is full, then
        the index port stalls. Tokens wait for their vertices' launch.

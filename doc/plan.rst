@@ -1327,6 +1327,76 @@ SPEF and SDC, and IR maps with the virus activity behind them. The
 fakeregfile macros have only a typical timing view, so paths through them
 carry the larger derate and their figures are estimates.
 
+Pipeline statistics
+===================
+
+Release 1.2 adds the three counters of the pipeline statistics registers
+(``IA_VERTICES``, ``IA_PRIMITIVES`` and ``VS_INVOCATIONS``) to release 1.1's
+routed layout as a functional ECO. The signed-off cells, the grid, the pins and
+the outline stay where they are, and the clock tree changes only where the new
+flops join it.
+
+Structure
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Module
+     - Contents
+   * - ``vaf_statistics`` (``u_statistics``)
+     - two event stages for each port, three 32-bit counters behind one clock
+       gate
+   * - ``vaf_statistics_access``
+     - decode of 0x01C to 0x024, read, strobed write value and the merge with
+       the register file's own read data and error, inside
+       ``vaf_register_file``
+   * - ``vaf_apb``
+     - pass-through of the counts, write enables and write value
+
+Each handshake is registered at the edge of its port: the masked index lanes
+beside the index pins on the west edge, and the setup and launch events beside
+their pins on the east edge. A second stage carries each event one register
+further, so that the setup and launch bits can cross the die in a cycle of their
+own, and the index event takes the same two stages so that the three counters
+have one latency. The counters add at the third edge after a transfer.
+
+The counters share a clock gate enabled by any second-stage event, any write
+to them and the core reset. The core reset is in the enable for the same
+reason as in the descriptor gates, because with idle ports a reset would
+otherwise leave the counters unchanged. The event stages are not gated.
+
+The existing register file logic is kept as it was. Its read data and error
+for the three addresses are 0 and 1 as before, and ``vaf_statistics_access``
+ORs in the counter that is read and clears the error for the three addresses.
+This keeps the ECO to new cells and the D pins of the 33 response flops.
+
+ECO
+---
+
+The start is release 1.1's routed database before fill, rebuilt from its
+commit, whose filled layout equals that of run signoff-06 byte for byte. The
+ECO takes the logic of ``vaf_statistics`` and ``vaf_statistics_access`` from a
+synthesis of those modules alone, with the existing signals they read taken
+at the nets of the layout, and adds it in stages:
+
+1. Its cells and nets are created in the database, with the flops named as in
+   the synthesis of the whole design.
+2. New cells are placed in free sites next to what they connect to, with every
+   start cell locked.
+3. The counters' clock gate is fed from a net of the core clock tree chosen by
+   latency, and leaf buffers of at most 24 flops follow it. A gate on a leaf
+   buffer would add 96 clock pins to that leaf and arrive about 50 ps after its
+   registers.
+4. New flops join the scan chains whose strips hold or border them.
+5. Changed nets are routed again incrementally, timing is repaired on new and
+   changed paths only, and the rows are filled again.
+
+Sign-off compares the result with the start under ``[frozen]``, keeping the
+ports, the placement, the pins, the pin order and the outline. Fill is the one
+exception, because new cells take sites that fill held.
+
 Risks
 =====
 

@@ -17,6 +17,8 @@
     "rtl/vaf_extract.sv",
     "rtl/vaf_convert_component.sv",
     "rtl/vaf_convert.sv",
+    "rtl/vaf_statistics.sv",
+    "rtl/vaf_statistics_access.sv",
     "rtl/vaf_register_file.sv",
     "rtl/vaf_apb.sv",
     "rtl/vaf.sv"

@@ -107,6 +107,11 @@ module vaf #(
   logic              err_event;
   logic [39:0]       err_addr;
 
+  // pipeline statistics
+  logic [2:0][31:0]  statistics_count;
+  logic [2:0]        statistics_write;
+  logic [31:0]       statistics_value;
+
   // line buffer reads toward extraction
   logic [7:0][63:0]  lb_rdata;
   logic              ex_valid;
@@ -416,12 +421,34 @@ module vaf #(
     .status_busy       (status_busy),
     .err_event         (err_event),
     .err_addr          (err_addr),
+    .statistics_count  (statistics_count),
+    .statistics_write  (statistics_write),
+    .statistics_value  (statistics_value),
     .cfg_release_ahead (cfg_release_ahead),
     .cfg_attr_count    (cfg_attr_count),
     .cfg_desc_base     (cfg_desc_base),
     .cfg_desc_stride   (cfg_desc_stride),
     .cfg_desc_offset   (cfg_desc_offset),
     .cfg_desc_format   (cfg_desc_format)
+  );
+
+  // pipeline statistics
+  vaf_statistics u_statistics (
+    .clk              (clk),
+    .core_reset       (core_reset),
+    .scan_en          (scan_en),
+    .idx_valid        (idx_valid),
+    .idx_ready        (idx_ready),
+    .idx_mask         (idx_mask),
+    .setup_valid      (setup_valid),
+    .setup_ready      (setup_ready),
+    .setup_triangle   (setup_data[18]),
+    .launch_valid     (launch_valid),
+    .launch_ready     (launch_ready),
+    .launch_last      (launch_last),
+    .statistics_write (statistics_write),
+    .statistics_value (statistics_value),
+    .statistics_count (statistics_count)
   );
 
 endmodule

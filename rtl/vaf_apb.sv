@@ -21,6 +21,10 @@ module vaf_apb #(
   input  logic              err_event,
   input  logic [39:0]       err_addr,
 
+  input  logic [2:0][31:0]  statistics_count,
+  output logic [2:0]        statistics_write,
+  output logic [31:0]       statistics_value,
+
   output logic [5:0]        cfg_release_ahead,
   output logic [4:0]        cfg_attr_count,
   output logic [15:0][39:0] cfg_desc_base,
@@ -212,6 +216,9 @@ module vaf_apb #(
     .status_busy       (status_busy),
     .err_event         (err_event),
     .err_addr          (err_addr),
+    .statistics_count  (statistics_count),
+    .statistics_write  (statistics_write),
+    .statistics_value  (statistics_value),
     .cfg_release_ahead (cfg_release_ahead),
     .cfg_attr_count    (cfg_attr_count),
     .cfg_desc_base     (cfg_desc_base),

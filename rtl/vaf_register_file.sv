@@ -17,6 +17,10 @@ module vaf_register_file #(
   input  logic              err_event,
   input  logic [39:0]       err_addr,
 
+  input  logic [2:0][31:0]  statistics_count,
+  output logic [2:0]        statistics_write,
+  output logic [31:0]       statistics_value,
+
   output logic [5:0]        cfg_release_ahead,
   output logic [4:0]        cfg_attr_count,
   output logic [15:0][39:0] cfg_desc_base,
@@ -141,8 +145,27 @@ module vaf_register_file #(
   assign refused = !mapped || (access_write && (read_only || out_of_range));
   assign write   = access_valid && access_write && !refused;
 
-  assign access_rdata = (access_write || !mapped) ? 32'd0 : current;
-  assign access_error = refused;
+  logic [31:0] base_rdata;
+  logic        base_error;
+
+  assign base_rdata = (access_write || !mapped) ? 32'd0 : current;
+  assign base_error = refused;
+
+  // statistics counters
+  vaf_statistics_access u_statistics_access (
+    .access_valid     (access_valid),
+    .access_write     (access_write),
+    .access_address   (access_address),
+    .access_wdata     (access_wdata),
+    .access_strobe    (access_strobe),
+    .statistics_count (statistics_count),
+    .base_rdata       (base_rdata),
+    .base_error       (base_error),
+    .access_rdata     (access_rdata),
+    .access_error     (access_error),
+    .statistics_write (statistics_write),
+    .statistics_value (statistics_value)
+  );
 
   // global registers
   logic error_clear;

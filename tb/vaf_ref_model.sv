@@ -157,6 +157,33 @@ package vaf_ref_model;
   int setup_ready_percent = 100;
   longint unsigned setup_hold_until = 0;
 
+  // pipeline statistics: IA_VERTICES, IA_PRIMITIVES, VS_INVOCATIONS
+  localparam int COUNTERS = 3;
+  localparam bit [11:0] COUNTER_BASE = 12'h01C;
+  localparam int READ_LAG = 3;
+
+  typedef struct {
+    int counter;
+    longint unsigned edge_number;
+    int amount;
+  } count_event_t;
+
+  // each count is a base plus the transfers from one edge on; while the access edges of recent accesses are
+  // known only to lie in windows, every pair that fits what was read is kept
+  typedef struct {
+    int counter;
+    bit [31:0] base;
+    longint unsigned from;
+  } count_state_t;
+
+  count_event_t count_events[$];
+  count_state_t count_states[$];
+
+  // since the last core reset, for the hit check
+  longint unsigned lanes_since_reset = 0;
+  longint unsigned launches_since_reset = 0;
+  bit counters_written = 0;
+
   // functions stay out of line, which keeps the bench quick to build
   class model;
 
@@ -271,7 +298,7 @@ package vaf_ref_model;
         12'h008: return {27'd0, attr_count};
         12'h00C: return {26'd0, release_ahead};
         12'h010: return SLOTS;
-        12'h004, 12'h014, 12'h018: begin
+        12'h004, 12'h014, 12'h018, 12'h01C, 12'h020, 12'h024: begin
           known = 0;
           return 0;
         end
@@ -314,7 +341,7 @@ package vaf_ref_model;
         return 0;
       end
       case (a)
-        12'h004: return 0;
+        12'h004, 12'h01C, 12'h020, 12'h024: return 0;
         12'h008: begin
           if (merged < 1 || merged > 16) begin
             return 1;
@@ -963,8 +990,172 @@ package vaf_ref_model;
       end
     endfunction
 
+    // pipeline statistics
+
+    static function bit is_counter(bit [11:0] address);
+      bit [11:0] a;
+      a = {address[11:2], 2'b00};
+      return a == 12'h01C || a == 12'h020 || a == 12'h024;
+    endfunction
+
+    static function int counter_of(bit [11:0] address);
+      return int'(({address[11:2], 2'b00} - COUNTER_BASE) >> 2);
+    endfunction
+
+    static function void count_transfer(int k, longint unsigned edge_number, int amount);
+      count_event_t item;
+      if (amount == 0) begin
+        return;
+      end
+      item.counter = k;
+      item.edge_number = edge_number;
+      item.amount = amount;
+      count_events.push_back(item);
+      if (k == 0) begin
+        lanes_since_reset += amount;
+      end else if (k == 2) begin
+        launches_since_reset += amount;
+      end
+    endfunction
+
+    // transfers between two edges, both included
+    static function bit [31:0] count_sum(int k, longint unsigned first, longint signed last);
+      bit [31:0] total;
+      total = 0;
+      for (int i = 0; i < count_events.size(); i++) begin
+        if (count_events[i].counter == k && count_events[i].edge_number >= first && longint'(count_events[i].edge_number) <= last) begin
+          total += 32'(count_events[i].amount);
+        end
+      end
+      return total;
+    endfunction
+
+    static function bit [31:0] count_at(int k, bit [31:0] base, longint unsigned from, longint unsigned access);
+      return base + count_sum(k, from, longint'(access) - READ_LAG);
+    endfunction
+
+    static function bit [31:0] strobe_merge(bit [31:0] old, bit [31:0] data, bit [3:0] strobe);
+      bit [31:0] merged;
+      for (int b = 0; b < 4; b++) begin
+        merged[8*b +: 8] = strobe[b] ? data[8*b +: 8] : old[8*b +: 8];
+      end
+      return merged;
+    endfunction
+
+    static function void count_add_state(ref count_state_t states[$], input int k, input bit [31:0] base, input longint unsigned from);
+      count_state_t state;
+      foreach (states[i]) begin
+        if (states[i].counter == k && states[i].base == base && states[i].from == from) begin
+          return;
+        end
+      end
+      state.counter = k;
+      state.base = base;
+      state.from = from;
+      states.push_back(state);
+    endfunction
+
+    // events older than every state's start are no longer needed
+    static function void count_prune();
+      longint unsigned oldest;
+      oldest = cycle;
+      foreach (count_states[i]) begin
+        if (count_states[i].from < oldest) begin
+          oldest = count_states[i].from;
+        end
+      end
+      while (count_events.size() > 0 && count_events[0].edge_number + 8 < oldest) begin
+        void'(count_events.pop_front());
+      end
+      if (count_states.size() > 2000) begin
+        fail("testbench: too many open counter states");
+      end
+    endfunction
+
+    // a write whose access edge lies in [first, last]: the count at that edge takes the strobed bytes, transfers at
+    // the edge two before it are lost and later ones add to the new value; cut marks one that a reset may have dropped
+    static function void count_write(int k, bit [31:0] data, bit [3:0] strobe, longint unsigned first, longint unsigned last, bit cut);
+      count_state_t states[$];
+      counters_written = 1;
+      foreach (count_states[i]) begin
+        if (count_states[i].counter != k || cut) begin
+          states.push_back(count_states[i]);
+        end
+        if (count_states[i].counter == k) begin
+          for (longint unsigned w = first; w <= last; w++) begin
+            count_add_state(states, k, strobe_merge(count_at(k, count_states[i].base, count_states[i].from, w), data, strobe), w - 1);
+          end
+        end
+      end
+      count_states = states;
+      count_prune();
+    endfunction
+
+    // a write at a known access edge
+    static function void count_write_at(int k, longint unsigned access, bit [31:0] data, bit [3:0] strobe);
+      count_write(k, data, strobe, access, access, 0);
+    endfunction
+
+    // checks a read whose access edge lies in [first, last] and keeps the states that fit it
+    static function bit count_read(int k, bit [31:0] data, longint unsigned first, longint unsigned last, output bit [31:0] nearest);
+      count_state_t states[$];
+      bit found;
+      found = 0;
+      nearest = 0;
+      foreach (count_states[i]) begin
+        if (count_states[i].counter != k) begin
+          states.push_back(count_states[i]);
+          continue;
+        end
+        if (!found) begin
+          nearest = count_at(k, count_states[i].base, count_states[i].from, first);
+        end
+        for (longint unsigned a = first; a <= last; a++) begin
+          if (count_at(k, count_states[i].base, count_states[i].from, a) == data) begin
+            count_add_state(states, k, data, a - 2);
+            found = 1;
+          end
+        end
+      end
+      if (!found) begin
+        if (trace) begin
+          $display("counter %0d: read [%0d, %0d] data %h fits none of:", k, first, last, data);
+          foreach (count_states[i]) begin
+            if (count_states[i].counter == k) begin
+              $display("  base %h from %0d", count_states[i].base, count_states[i].from);
+            end
+          end
+          foreach (count_events[i]) begin
+            if (count_events[i].counter == k && count_events[i].edge_number + 200 > first) begin
+              $display("  event %0d +%0d", count_events[i].edge_number, count_events[i].amount);
+            end
+          end
+        end
+        return 0;
+      end
+      count_states = states;
+      count_prune();
+      return 1;
+    endfunction
+
+    static function void count_reset(longint unsigned edge_number);
+      count_state_t state;
+      count_events.delete();
+      count_states.delete();
+      for (int k = 0; k < COUNTERS; k++) begin
+        state.counter = k;
+        state.base = 0;
+        state.from = edge_number + 1;
+        count_states.push_back(state);
+      end
+      lanes_since_reset = 0;
+      launches_since_reset = 0;
+      counters_written = 0;
+    endfunction
+
     static function void model_core_reset();
       reset_registers();
+      count_reset(cycle);
       entries.delete();
       nonskippable_count = 0;
       last_nonskippable = -1;

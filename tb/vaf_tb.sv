@@ -215,6 +215,21 @@ module vaf_tb;
     end
   end
 
+  // transfers that the statistics count
+  always @(posedge clk) begin
+    if (!link_reset) begin
+      if (idx_valid === 1'b1 && idx_ready === 1'b1) begin
+        model::count_transfer(0, cycle, $countones(idx_mask));
+      end
+      if (setup_valid === 1'b1 && setup_ready === 1'b1 && setup_data[18] === 1'b1) begin
+        model::count_transfer(1, cycle, 1);
+      end
+      if (launch_valid === 1'b1 && launch_ready === 1'b1 && launch_last === 1'b1) begin
+        model::count_transfer(2, cycle, 1);
+      end
+    end
+  end
+
   // index source
 
   beat_t source_current;
@@ -285,8 +300,15 @@ module vaf_tb;
     data = apb_queue::last_data;
   endtask
 
-  function automatic void check_write(apb_request_t request, bit slverr, bit cut);
+  function automatic void check_write(apb_request_t request, bit slverr, bit cut, longint unsigned start, longint unsigned finish);
     bit expected;
+    if (model::is_counter(request.address)) begin
+      if (!cut && slverr !== 1'b0) begin
+        fail($sformatf("write of %h to counter %h set apb_slverr", request.data, request.address));
+      end
+      model::count_write(model::counter_of(request.address), request.data, request.strobe, start, finish, cut);
+      return;
+    end
     if (cut) begin
       ambiguous_write[{request.address[11:2], 2'b00}] = {request.strobe, request.data};
     end else begin
@@ -298,7 +320,9 @@ module vaf_tb;
     end
   endfunction
 
-  function automatic void check_read(apb_request_t request, bit [31:0] data, bit slverr, bit crossed, longint unsigned start, int launches_before);
+  function automatic void check_read(apb_request_t request, bit [31:0] data, bit slverr, bit crossed, longint unsigned start, longint unsigned finish,
+                                     int launches_before);
+    bit [31:0] nearest;
     bit mapped;
     bit known;
     bit [31:0] expected;
@@ -313,6 +337,12 @@ module vaf_tb;
       fail($sformatf("read of unmapped %h returned %h", request.address, data));
     end
     if (crossed || !mapped) begin
+      return;
+    end
+    if (model::is_counter(a)) begin
+      if (!model::count_read(model::counter_of(a), data, start, finish, nearest)) begin
+        fail($sformatf("read of counter %h between edges %0d and %0d: %h, expected %h at the first of them", a, start, finish, data, nearest));
+      end
       return;
     end
     if (request.status) begin
@@ -420,9 +450,9 @@ module vaf_tb;
         fail($sformatf("APB access to %h that started in core reset completed before the core left reset", request.address));
       end
       if (request.write) begin
-        check_write(request, slverr, aborted || core_reset_falls != falls);
+        check_write(request, slverr, aborted || core_reset_falls != falls, start, cycle);
       end else if (!aborted) begin
-        check_read(request, data, slverr, core_reset_falls != falls, start, launches_before);
+        check_read(request, data, slverr, core_reset_falls != falls, start, cycle, launches_before);
       end
       apb_queue::last_data = data;
       apb_queue::served++;
@@ -566,6 +596,7 @@ module vaf_tb;
 
   task automatic final_checks();
     bit [31:0] status;
+    bit [31:0] counts [COUNTERS];
     wait_drained();
     read_now(12'h004, status);
     if (status[0]) begin
@@ -573,6 +604,16 @@ module vaf_tb;
     end
     if (miss_pending) begin
       fail("an accepted miss never launched");
+    end
+
+    // every count against the model, read with the ports idle after busy reads 0
+    for (int k = 0; k < COUNTERS; k++) begin
+      read_now(COUNTER_BASE + 12'(4 * k), counts[k]);
+    end
+    $display("counters: IA_VERTICES %0d, IA_PRIMITIVES %0d, VS_INVOCATIONS %0d", counts[0], counts[1], counts[2]);
+    if (!status[0] && !counters_written && counts[0] - counts[2] != 32'(lanes_since_reset - launches_since_reset)) begin
+      fail($sformatf("IA_VERTICES - VS_INVOCATIONS is %0d, but %0d lanes were served without a launch",
+                     counts[0] - counts[2], lanes_since_reset - launches_since_reset));
     end
   endtask
 
@@ -722,6 +763,7 @@ module vaf_tb;
     apb_queue::set_descriptor(0, 40'h6000, 8, 9, 2, 0);
     apb_queue::set_descriptor(1, 40'h6000, 8, 4, 4, 0);
     apb_sync();
+    statistics_wrap_preset();
     for (int t = 0; t < 3; t++) begin
       hit_draw(t, SLOTS - 20, t == 0 ? 360 : 240, t + 1, 32'h0001_0000 * (t + 1));
     end
@@ -729,6 +771,8 @@ module vaf_tb;
       fresh_slot_hits(20, lead, lead % 3);
       fresh_slot_hits(4, lead, (lead + 1) % 3);
     end
+    statistics_wrap_check();
+    statistics_setup_held();
     final_checks();
     worst = 1.0e9;
     for (int tag = 1; tag <= 3; tag++) begin
@@ -1313,6 +1357,244 @@ module vaf_tb;
     apb_sync();
   endtask
 
+  // pipeline statistics
+
+  function automatic bit [11:0] counter_address(int k);
+    return COUNTER_BASE + 12'(4 * k);
+  endfunction
+
+  task automatic expect_counter(input int k, input bit [31:0] expected, input string when);
+    bit [31:0] data;
+    read_now(counter_address(k), data);
+    if (data !== expected) begin
+      fail($sformatf("counter %h %s: %h, expected %h", counter_address(k), when, data, expected));
+    end
+  endtask
+
+  // index beats of hits on lanes 0 to 3 with a restart on every lane, so no triangle forms; lane counts 1 to 4 in turn
+  function automatic void push_lane_ruler(int beats);
+    bit [3:0] masks [4];
+    masks = '{4'b0001, 4'b0011, 4'b0111, 4'b1111};
+    for (int b = 0; b < beats; b++) begin
+      index_stream::push_beat(0, 1, 2, 3, masks[(b * 3) % 4], 4'hF, 1, 0, 0);
+    end
+  endfunction
+
+  // a write of each strobe pattern into a dense run of counted transfers, then a read of the settled count
+  task automatic meet_counter(input int k);
+    bit [31:0] warm[$];
+    bit [31:0] values[$];
+    bit none[$];
+    bit [3:0] strobes [4];
+    strobes = '{4'hF, 4'h0, 4'b1110, 4'b0001};
+    for (int s = 0; s < 4; s++) begin
+      wait_drained();
+      wait_not_busy();
+      case (k)
+        0: push_lane_ruler(160);
+        1: begin
+          // an all-hit strip on four warm slots gives setup one triangle a cycle
+          pulse_core_reset(CORE_RESET_MIN);
+          apb_queue::configure_stream(40'hD000, 1);
+          apb_sync();
+          warm = '{32'd0, 32'd7, 32'd14, 32'd21};
+          index_stream::push_draw(warm, none, 1, 0, 1, 0, 0);
+          wait_drained();
+          index_stream::pick_values(values, warm, 160);
+          index_stream::push_draw(values, none, 1, 0, 0, 1, 0);
+        end
+        default: begin
+          index_stream::sequence_values(values, 32'h0010_0000 + 32'(s * 4096), 200);
+          index_stream::push_draw(values, none, 0, 0, 1, 1, 0);
+        end
+      endcase
+      repeat (k == 2 ? 60 : 12) @(posedge clk);
+      apb_queue::write(counter_address(k), 32'h0100_0000 * 32'(s + 1) + 32'h0000_8000, strobes[s]);
+      apb_queue::read(counter_address(k));
+      apb_sync();
+      wait_drained();
+      apb_queue::read(counter_address(k));
+      apb_sync();
+      if (k == 2) begin
+        // the miss stream used other slots, so the four warm ones are fetched again
+        pulse_core_reset(CORE_RESET_MIN);
+        index_stream::push_beat(0, 1, 2, 3, 4'hF, 4'hF, 1, 1, 0);
+      end
+    end
+  endtask
+
+  task automatic statistics_meeting();
+    wait_drained();
+    wait_not_busy();
+    pulse_core_reset(CORE_RESET_MIN);
+    apb_queue::configure_stream(40'hD000, 1);
+    apb_sync();
+    // the first four misses after a core reset keep their slots, so later beats of 0 to 3 hit
+    index_stream::push_beat(0, 1, 2, 3, 4'hF, 4'hF, 1, 1, 0);
+    for (int k = 0; k < COUNTERS; k++) begin
+      meet_counter(k);
+    end
+    wait_drained();
+  endtask
+
+  // the map edges around the counters, and strobed writes of each counter with the ports idle
+  task automatic statistics_map();
+    bit [31:0] data;
+    for (int k = 0; k < COUNTERS; k++) begin
+      apb_queue::write(counter_address(k), 32'hA5A5_0F00 + 32'(k));
+      apb_queue::read(counter_address(k));
+      apb_queue::write(counter_address(k), 32'h1234_5678, 4'b0110);
+      apb_queue::read(counter_address(k));
+      apb_queue::write(counter_address(k), 32'hFFFF_FFFF, 4'b0000);
+      apb_queue::read(counter_address(k));
+    end
+    apb_queue::read(12'h027);
+    apb_queue::write(12'h028, 32'hFFFF_FFFF);
+    apb_queue::read(12'h028);
+    apb_queue::write(12'h0FF, 32'hFFFF_FFFF);
+    apb_queue::read(12'h0FF);
+    for (int k = 0; k < COUNTERS; k++) begin
+      expect_counter(k, {8'hA5, 16'h3456, 8'(k)}, "after writes outside the map");
+      apb_queue::write(counter_address(k), 0);
+      apb_queue::read(counter_address(k));
+    end
+    apb_sync();
+  endtask
+
+  // each counter preset near the top, then all-hit beats of four lanes carry it through zero
+  task automatic statistics_wrap_preset();
+    apb_queue::write(counter_address(0), 32'hFFFF_FFF0);
+    apb_queue::write(counter_address(1), 32'hFFFF_FFF0);
+    apb_queue::write(counter_address(2), 32'hFFFF_FFFE);
+    for (int k = 0; k < COUNTERS; k++) begin
+      apb_queue::read(counter_address(k));
+    end
+    apb_sync();
+  endtask
+
+  task automatic statistics_wrap_check();
+    bit [31:0] data;
+    for (int k = 0; k < COUNTERS; k++) begin
+      read_now(counter_address(k), data);
+      if (data >= 32'hFFFF_FFF0) begin
+        fail($sformatf("counter %h did not wrap: %h", counter_address(k), data));
+      end
+    end
+  endtask
+
+  // an all-hit draw while setup holds ready low: busy falls with triangles queued, and the count follows setup
+  task automatic statistics_setup_held();
+    bit [31:0] values[$];
+    bit none[$];
+    bit [31:0] data;
+    int queued;
+    wait_drained();
+    wait_not_busy();
+    pulse_core_reset(CORE_RESET_MIN);
+    apb_queue::configure_stream(40'hB000, 1);
+    apb_sync();
+    setup_hold_until = cycle + 2000;
+    for (int i = 0; i < 40; i++) begin
+      values.push_back(32'(i % 4));
+    end
+    index_stream::push_draw(values, none, 1, 0, 1, 1, 0);
+    while (source_busy()) begin
+      @(posedge clk);
+    end
+    wait_not_busy();
+    queued = expected_setup.size();
+    for (int k = 0; k < COUNTERS; k++) begin
+      apb_queue::read(counter_address(k));
+    end
+    apb_sync();
+    if (cycle >= setup_hold_until || queued == 0) begin
+      fail("testbench: no triangle waited for setup when the counters were read");
+    end
+    setup_hold_until = cycle;
+    wait_drained();
+    for (int k = 0; k < COUNTERS; k++) begin
+      apb_queue::read(counter_address(k));
+    end
+    apb_sync();
+  endtask
+
+  // each reset alone with the ports idle: a core reset clears every counter, an APB reset keeps them
+  task automatic statistics_idle_resets();
+    bit [31:0] data;
+    for (int kind = 0; kind < 2; kind++) begin
+      for (int k = 0; k < COUNTERS; k++) begin
+        wait_drained();
+        wait_not_busy();
+        for (int j = 0; j < COUNTERS; j++) begin
+          apb_queue::write(counter_address(j), 32'h0000_0100 * 32'(j + 1) + 32'(k));
+        end
+        apb_sync();
+        if (kind == 0) begin
+          fork
+            pulse_core_reset(CORE_RESET_MIN);
+            begin
+              repeat (3) @(posedge clk);
+              // waits through the reset and is performed in the first cycle the core allows
+              apb_queue::read(counter_address(k), 1);
+            end
+          join
+        end else begin
+          pulse_apb_reset(APB_RESET_MIN);
+          apb_queue::read(counter_address(k), 1);
+        end
+        apb_sync();
+        data = apb_queue::last_data;
+        if (kind == 0 && data != 0) begin
+          fail($sformatf("counter %h reads %h after a core reset with the ports idle", counter_address(k), data));
+        end
+        if (kind == 1 && data != 32'h0000_0100 * 32'(k + 1) + 32'(k)) begin
+          fail($sformatf("counter %h reads %h after an APB reset alone", counter_address(k), data));
+        end
+        for (int j = 0; j < COUNTERS; j++) begin
+          apb_queue::read(counter_address(j));
+        end
+        apb_sync();
+      end
+    end
+  endtask
+
+  // each reset alone in mid-traffic, with a counter read as the first access after it
+  task automatic statistics_traffic_resets();
+    bit [31:0] values[$];
+    bit none[$];
+    for (int kind = 0; kind < 2; kind++) begin
+      for (int k = 0; k < COUNTERS; k++) begin
+        wait_drained();
+        wait_not_busy();
+        apb_queue::configure_stream(40'hC000, 4);
+        apb_sync();
+        index_stream::stream_values(values, 32'(8000 + 1000 * (3 * kind + k)), 200, 30, 1, 24);
+        index_stream::push_draw(values, none, k, 0, 1, 1, 0);
+        repeat (80 + 20 * k) @(posedge clk);
+        if (kind == 0) begin
+          fork
+            pulse_core_reset(CORE_RESET_MIN);
+            begin
+              repeat (3) @(posedge clk);
+              flush_source();
+              index_stream::random_values(values, 24, 0, 30);
+              index_stream::push_draw(values, none, 0, 0, 1, 1, 0);
+              apb_queue::read(counter_address(k), 1);
+            end
+          join
+        end else begin
+          pulse_apb_reset(APB_RESET_MIN);
+          apb_queue::read(counter_address(k), 1);
+        end
+        for (int j = 0; j < COUNTERS; j++) begin
+          apb_queue::read(counter_address(j));
+        end
+        apb_sync();
+      end
+    end
+    wait_drained();
+  endtask
+
   task automatic test_apb();
     bit [31:0] data;
     bit [31:0] values[$];
@@ -1395,7 +1677,7 @@ module vaf_tb;
     if (data != 0) begin
       fail($sformatf("ERR_ADDR_LO took a write: %h", data));
     end
-    unmapped = '{12'h01C, 12'h020, 12'h0FC, 12'h200, 12'h7F0, 12'hFFC};
+    unmapped = '{12'h028, 12'h0FF, 12'h0FC, 12'h200, 12'h7F0, 12'hFFC};
     foreach (unmapped[i]) begin
       apb_queue::write(unmapped[i], 32'hFFFF_FFFF);
       apb_queue::read(unmapped[i]);
@@ -1407,6 +1689,7 @@ module vaf_tb;
     apb_queue::read(12'h00C);
     apb_queue::write(12'h00E, 16);
     apb_sync();
+    statistics_map();
 
     // accesses during traffic
     apb_queue::configure_stream(40'hD000, 4);
@@ -1457,6 +1740,7 @@ module vaf_tb;
     hit_draw(2, 4, 80, 0, 32'h0050_0000);
     wait_not_busy();
     apb_queue::set_release_ahead(20);
+    statistics_meeting();
     final_checks();
   endtask
 
@@ -1669,6 +1953,8 @@ module vaf_tb;
     index_stream::push_draw(values, none, 0, 0, 1, 1, 0);
     wait_drained();
     setup_ready_percent = 100;
+    statistics_traffic_resets();
+    statistics_idle_resets();
     final_checks();
   endtask
 

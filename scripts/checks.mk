@@ -9,11 +9,11 @@ ROUTED_DATABASE ?= $(PNR_DIR)/5_2_route.odb
 CHECK_TIMEOUT := timeout 1800
 
 .PHONY: checks checks-final check-scan-placed check-scan-final check-control-x check-clock-skew \
-  check-slvt-synth check-slvt-final check-utilization utilization-place utilization-route check-bad-inputs \
+  check-statistics-timing check-slvt-synth check-slvt-final check-utilization utilization-place utilization-route check-bad-inputs \
   check-pin-map
 
 # before routing, and on the final layout
-checks: check-scan-placed check-control-x check-slvt-synth check-utilization utilization-place
+checks: check-scan-placed check-control-x check-statistics-timing check-slvt-synth check-utilization utilization-place
 checks-final: check-scan-final check-clock-skew check-slvt-final utilization-route check-pin-map
 
 # the pin map of the integration notes against the routed pins
@@ -42,6 +42,12 @@ CONTROL_X = python3 scripts/control_x.py --bench tests/control_x_tb.sv --macros 
 
 check-control-x:
 	$(CONTROL_X) --out $(CHECKS_DIR)/control_x
+
+# the counters' read latency and the write that meets a transfer, at the access edge inside the block
+STATISTICS_TIMING = python3 scripts/statistics_timing.py --simulator "$(CHECK_SIM_RTL) statistics_timing_tb"
+
+check-statistics-timing:
+	$(STATISTICS_TIMING) --out $(CHECKS_DIR)/statistics_timing
 
 # core clock skew over registers and macros, at each corner, with propagated clocks
 check-clock-skew: $(SKEW_DATABASE)
@@ -107,6 +113,12 @@ check-bad-inputs: $(CHECKS_DIR)/3_place.v $(PNR_DIR)/1_floorplan.def $(PNR_DIR)/
 	$(call expect_failure,$(CONTROL_X) --out $(CASES_DIR)/apb_unreset \
 	  --replace rtl/vaf_apb.sv=$(CASES_DIR)/vaf_apb_unreset.sv,apb_unreset)
 	$(call expect_failure,python3 scripts/slvt_share.py tests/cases/slvt_heavy.v,slvt_heavy)
+	@for case in statistics_write_keeps_event statistics_short_setup; do \
+	  $(MAKE_CASE) $$case rtl/vaf_statistics.sv $(CASES_DIR)/$$case.sv || exit 1; done
+	$(call expect_failure,$(STATISTICS_TIMING) --out $(CASES_DIR)/statistics_write_keeps_event \
+	  --replace rtl/vaf_statistics.sv=$(CASES_DIR)/statistics_write_keeps_event.sv,statistics_write_keeps_event)
+	$(call expect_failure,$(STATISTICS_TIMING) --out $(CASES_DIR)/statistics_short_setup \
+	  --replace rtl/vaf_statistics.sv=$(CASES_DIR)/statistics_short_setup.sv,statistics_short_setup)
 	$(call expect_failure,UTIL_STAGE=floorplan UTIL_DATABASE=$(CASES_DIR)/floorplan_rows.def $(UTILIZATION),floorplan_rows)
 	$(call expect_failure,SKEW_CORNER=SS SKEW_DATABASE=$(PNR_DIR)/3_place.odb SKEW_SPEF= $(CHECK_TIMEOUT) $(CHECK_PNR) \
 	  scripts/clock_skew.tcl,skew_no_tree)

@@ -40,7 +40,8 @@ def rewire(text, instance, pin, new_net):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("case", choices=["scan_enable", "scan_clock", "scan_open", "netlist_cut",
-                                         "apb_unreset", "floorplan_rows", "slvt_heavy"])
+                                         "apb_unreset", "floorplan_rows", "slvt_heavy",
+                                         "statistics_write_keeps_event", "statistics_short_setup"])
     parser.add_argument("source", nargs="?", help="netlist, floorplan DEF or RTL file to derive from")
     parser.add_argument("output")
     parser.add_argument("--macros", nargs="*", default=["macros/fakeregfile_128x64.sv", "macros/fakeregfile_64x64.sv"])
@@ -88,6 +89,16 @@ def main():
         text, count = re.subn(r"^\s*apb_slverr <= 1'b0;\n", "", text, flags=re.M)
         if count != 1:
             raise SystemExit("apb_slverr reset not found in %s" % args.source)
+    elif args.case in ("statistics_write_keeps_event", "statistics_short_setup"):
+        if args.case == "statistics_write_keeps_event":
+            # a write adds the transfer that reaches the counter at its own edge
+            pattern, replacement = r"count\[k\] <= statistics_value;", "count[k] <= statistics_value + increment[k];"
+        else:
+            # the setup count skips the second stage, one edge early
+            pattern, replacement = r"32'\(setup_increment\)", "32'(setup_event)"
+        text, count = re.subn(pattern, replacement, text)
+        if count != 1:
+            raise SystemExit("%s: pattern not found in %s" % (args.case, args.source))
     elif args.case == "floorplan_rows":
         # the rows of the northern half are dropped, which halves the core
         heights = [int(y) for y in re.findall(r"^ROW \S+ \S+ \S+ (\S+) ", text, re.M)]

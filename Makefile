@@ -4,6 +4,7 @@ CONFIG := signoff/vaf.toml
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/eco.mk
 include scripts/checks.mk
 
 .PHONY: all model bench mutants early equiv-placed check ci signoff views macro-views
@@ -45,7 +46,7 @@ check: check-floorplan
 
 # what continuous integration runs, in order
 ci:
-	scripts/ci.sh bench synth place equiv-placed early check-floorplan
+	scripts/ci.sh bench check-statistics-timing synth place equiv-placed early check-floorplan
 
 # every level from a clean checkout to the hand-off views, then the whole sign-off and the project's own checks
 # SIGNOFF_FLAGS may add --record or --release

@@ -1,0 +1,53 @@
+ECO_DIR ?= $(BUILD)/eco
+ECO_START_COMMIT ?= 56a2dd6
+ECO_START_SHA256 ?= 04db0c13fdc8d19d8757bb48f650ab22ae6d7acef07ddc0aca6ab25676d2191f
+ECO_START := $(ECO_DIR)/start
+ECO_START_PNR := $(ECO_START)/build/pnr
+ECO_START_DB := $(ECO_START_PNR)/5_3_eco.odb
+ECO_PATCH_NETLIST ?= $(ECO_DIR)/patch/vaf_statistics_patch.v
+ECO_PATCH_TCL := $(ECO_DIR)/patch.tcl
+ECO_FINAL := $(ECO_DIR)/final
+export ECO_DIR ECO_START_DB ECO_PATCH_TCL
+
+.PHONY: eco-start eco-taps eco-final
+
+eco-start: $(ECO_START)/start.ok
+eco-final: $(ECO_FINAL)/final.def
+
+# release 1.1's layout rebuilt from its own commit, so the database under the change is known
+# the sub-make gets its folders explicitly because this make exports PNR_DIR and the others
+$(ECO_START)/start.sig: FORCE
+	@mkdir -p $(@D)
+	@echo "$(ECO_START_COMMIT) $(ECO_START_SHA256)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_START)/start.ok: $(ECO_START)/start.sig
+	rm -rf $(ECO_START)/src $@
+	mkdir -p $(ECO_START)/src
+	git archive $(ECO_START_COMMIT) | tar -x -C $(ECO_START)/src
+	env -u ECO_SPEF_DIR $(MAKE) -C $(ECO_START)/src BUILD=$(abspath $(ECO_START))/build PNR_DIR=$(abspath $(ECO_START_PNR)) \
+	  SYNTH_NETLIST=$(abspath $(ECO_START))/build/synth/vaf.v PNR_SDC=constraints/flow.sdc PNR_THREADS=$(PNR_THREADS) \
+	  $(abspath $(ECO_START_PNR))/5_3_eco.odb $(abspath $(ECO_START_PNR))/final.def > $(ECO_START)/make.log 2>&1 \
+	  || { tail -n 30 $(ECO_START)/make.log; exit 1; }
+	echo "$(ECO_START_SHA256)  $(ECO_START_PNR)/final.def" | sha256sum -c --quiet
+	cp $< $@
+
+# patch netlist as Tcl lists of ports and cells
+$(ECO_PATCH_TCL): flow/eco/patch_netlist.py $(ECO_PATCH_NETLIST)
+	python3 flow/eco/patch_netlist.py $(ECO_PATCH_NETLIST) --out $@
+
+# every port of the patch on the start database
+eco-taps: flow/eco/taps.tcl $(ECO_START)/start.ok $(ECO_PATCH_TCL)
+	$(PNR) -exit flow/eco/taps.tcl > $(ECO_DIR)/taps.log 2>&1 || { tail -n 20 $(ECO_DIR)/taps.log; exit 1; }
+	grep -E '^(tap|core reset)' $(ECO_DIR)/taps.log
+
+ECO_SCRIPTS := $(addprefix flow/eco/,eco.tcl taps.tcl insert.tcl clock.tcl clock_feed.tcl scan.tcl) $(FLOW_SETUP) flow/summary.tcl
+
+$(ECO_FINAL)/eco.sig: $(ECO_SCRIPTS) $(wildcard constraints/*.sdc) $(ECO_START)/start.ok $(ECO_PATCH_TCL) FORCE
+	$(signature)
+
+# a run that fails leaves no final view behind, so that make tries it again
+$(ECO_FINAL)/final.odb $(ECO_FINAL)/final.def $(ECO_FINAL)/final.v $(ECO_FINAL)/final.spef &: $(ECO_FINAL)/eco.sig
+	$(PNR) -exit flow/eco/eco.tcl > $(ECO_FINAL)/eco.log 2>&1 || \
+	  { rm -f $(ECO_FINAL)/final.odb $(ECO_FINAL)/final.def $(ECO_FINAL)/final.v $(ECO_FINAL)/final.spef; tail -n 30 $(ECO_FINAL)/eco.log; exit 1; }
+	@cat $(ECO_FINAL)/reports/eco_summary.txt

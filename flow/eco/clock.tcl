@@ -70,7 +70,7 @@ set leaf_index 0
 set leaf_buffers {}
 foreach group [split_sinks $counter_sinks $leaf_size] {
   set buffer [odb::dbInst_create $block $leaf_master "eco_statistics_clock_leaf_$leaf_index"]
-  set net [odb::dbNet_create $block "eco_statistics_clock_leaf_$leaf_index"]
+  set net [odb::dbNet_create $block "eco_statistics_clock_leaf_net_$leaf_index"]
   $net setSigType CLOCK
   [$buffer findITerm A] connect $gated_net
   [$buffer findITerm Y] connect $net

@@ -19,3 +19,6 @@ signoff-05,signoff,27.2,783.9,5.8,13,0,14610,74136
 route-05,finish,37.3,,8.1,26,0,14745,78282
 signoff-06,signoff,45.7,783.8,5.9,26,0,14625,74141
 signoff-07,signoff,45.7,783.8,5.9,26,0,14625,74141
+eco-01,eco,-4.7,,1.6,,0,14855,79135
+eco-02,eco,-139.9,,8.1,,0,14841,78936
+eco-03,eco,-4.7,,1.6,,0,14855,79135

@@ -8,7 +8,13 @@ launch with their slot. Configuration is over APB4 on its own clock.
 
 ![layout](doc/layout.png)
 
-**Status: signed off, release 1.1.** The release run signoff-07 (`make signoff SIGNOFF_FLAGS=--release` from a
+**Status: release 1.1 is signed off; release 1.2 is in progress on main and not signed off.** Release 1.2 adds
+the pipeline statistics counters as a functional ECO on release 1.1's layout (section Release 1.2 below). Its
+specification, RTL, testbench and ECO stages are on main, and its first ECO layouts (runs eco-01 to eco-03) miss
+setup by 4.7 ps. The hand-off views in [views/](views/), the layout picture and every figure in the table below
+are still release 1.1's.
+
+**Release 1.1.** The release run signoff-07 (`make signoff SIGNOFF_FLAGS=--release` from a
 clean checkout of commit 56a2dd6, with `build/` empty) ended with SIGNOFF PASS: 29 checks passed, none failed,
 nothing is pending, rebuilt 7 of 7 and record 21 of 21, and its layout was byte for byte that of the recorded run
 signoff-06 (commit 49f9497). Its clone lay outside the folder of the testbench lock, so its lock check was not
@@ -67,6 +73,41 @@ The integration notes for the GPU team are [doc/integration.rst](doc/integration
 Open items:
 - The register files have typical timing and an assumed 3 mW each, so paths through them and the power and drop
   figures are estimates, as the notes of every sign-off run say.
+
+## Release 1.2 (in progress)
+
+Release 1.2 adds three 32-bit counters for the graphics APIs' pipeline statistics queries: `IA_VERTICES` (0x01C),
+`IA_PRIMITIVES` (0x020) and `VS_INVOCATIONS` (0x024), specified in [doc/interface.rst](doc/interface.rst), section
+Pipeline statistics. The change is made as a functional ECO on release 1.1's routed layout
+([doc/plan.rst](doc/plan.rst), section Pipeline statistics), so the placement, grid, pins and outline stay.
+`make eco-start` rebuilds release 1.1 from commit 56a2dd6 and checks its DEF against signoff-06's, and
+`make eco-final` adds the synthesized patch in scripted stages into `build/eco/final/`. The hand-off target
+`make signoff` does not yet use the ECO layout.
+
+| Target | Limit | Measured | Run | State |
+|---|---|---|---|---|
+| Testbench, every run checks the three counters at its end | BENCH PASS | 12 of 12 runs, 13.7 s | bench in continuous integration, commit 187c08f | met |
+| Counter latency and a write meeting a transfer, at the access edge | 3 edges; A - 2 lost, A - 1 kept | as specified, all three counters (own) | check-statistics-timing | met |
+| Coverage | 90% of lines and branches | 99.84% lines, 99.56% branches, none missed in the new modules | coverage in continuous integration, commit 187c08f | met |
+| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20, four of them in the new modules | mutants in continuous integration, commit 187c08f | met |
+| Synthesized RTL equal to the RTL | equivalent | equivalent | synthesis equivalence | met |
+| Cells added by the ECO | at most twice the new logic's 600 | 853 | eco-03 | met, not yet judged by sign-off |
+| Start cells moved or removed | 0 | 0 (flow's own DEF comparison) | eco-03 | met, not yet judged by sign-off |
+| Setup at SS after the ECO | 0 ps | -4.7 ps on one counter carry path (router's extraction) | eco-03 | missed |
+| Hold at FF after the ECO | 0 ps | +1.6 ps (router's extraction) | eco-03 | met, below the flow's margin |
+| Everything else of release 1.1's table | as above | not run on the ECO layout | | open |
+
+Closed so far: the specification, the RTL, the testbench with the new cases (wrap at four counts a cycle, writes
+meeting transfers at every offset, each reset alone with a counter read as the first access after it, the new map
+edges, reads under setup back-pressure and after the end of draw), the own timing check of the counters, and the
+ECO stages through routing and fill. Open: the setup miss, a whole sign-off run with `[frozen]`, the ECO goals and
+equivalence in the configuration, the own checks on the ECO layout, the release run, the rebuilt views and the
+integration notes. The record is [runs/eco-01.rst](runs/eco-01.rst).
+
+Found on the way and not yet examined: an early draft of the testbench's setup stream, a strip continued over the
+beats of a draw that was never closed, drew strip-winding and slot errors from the existing triangle checks of the
+reference model. The stream was replaced by one in a properly opened draw, and whether the model or primitive
+assembly was at fault is open.
 
 ## Release 1.1
 

@@ -3,8 +3,9 @@ eco-01 to eco-03: first builds of the statistics ECO
 
 These runs add the pipeline statistics patch to release 1.1's layout with
 ``make eco-start eco-patch eco-final`` (six threads). They are the first three
-builds of the ECO stages. None has had a whole sign-off run, and release 1.2 is
-not signed off.
+builds of the ECO stages. eco-03 had a partial sign-off run (frozen, equiv and
+slack pass). None has had a whole sign-off run, and release 1.2 is not signed
+off.
 
 Start
 -----
@@ -123,15 +124,57 @@ each clock leaf buffer and its output net had the same name
 nets are now ``eco_statistics_clock_leaf_net_N``. eco-03 is eco-01 with that
 change and gave the same figures.
 
+Partial sign-off of eco-03
+--------------------------
+
+``signoff run --only frozen,equiv,slack,clocks,goals`` ran on a copy of
+eco-03's DEF and netlist, with a configuration outside the repository: the
+committed one with ``files.synth`` set to the new RTL's synthesized netlist,
+``files.def`` to eco-03's, a ``[frozen]`` section whose start is the rebuilt
+release 1.1 DEF with ports, placement, pins, pin order and outline kept, and
+goals on ``cells_added`` (at most 1,200), ``cells_moved`` and ``cells_removed``
+(0 each). It was stopped in ``clocks`` to land, so the goals and the clock
+checks have no verdict.
+
+::
+
+  PASS  frozen       5 of 5 items passed, 305 s
+  PASS  equiv        6 of 6 items passed, 503 s
+        note: compared only with scan_en = 0
+  PASS  slack        36 of 36 items passed, 507 s
+
+.. list-table:: Sign-off slack, worst over each mode and corner
+   :header-rows: 1
+
+   * - Check
+     - release 1.1 (signoff-06)
+     - eco-03
+   * - func SS setup
+     - +45.7 ps
+     - +9.6 ps
+   * - func FF hold
+     - +5.9 ps
+     - +1.8 ps (``u_fetch_gen.stage3_line_a[38]``, a start path)
+   * - shift SS setup
+     - +783.8 ps
+     - +782.1 ps
+
+Sign-off's extraction sees the counters' carry path as met, where the router's
+read -4.7 ps. The frozen check found no start cell moved or removed and the
+ports, pins, pin order and outline unchanged, and needed no exception for fill,
+since the fillers that new cells displaced are not counted. Equivalence proves
+the ECO layout's netlist equal to the synthesized netlist of the new RTL.
+
 Open
 ----
 
-- SS setup misses by 4.7 ps on the counters' carry. The next attempts are a
-  carry structure in the RTL that does not ripple through 32 bits, or margin in
-  the patch's synthesis together with a feed choice made after routing.
-- FF hold on one start path fell from +8.1 to +1.6 ps, because an event flop
-  joined a start leaf. It meets the 8 ps uncertainty of the constraints but not
-  the flow's 8 ps repair margin.
+- The counters' carry path has +9.6 ps at sign-off and -4.7 ps by the router's
+  extraction, which the flow's repair works from. More margin needs a carry
+  structure in the RTL that does not ripple through 32 bits, or margin in the
+  patch's synthesis together with a feed choice made after routing.
+- FF hold on one start path fell from +8.1 to +1.6 ps (+1.8 ps at sign-off,
+  against +5.9 ps in release 1.1), because an event flop joined a start leaf.
+  It is met, but below the flow's 8 ps repair margin.
 - Sign-off's skew rises from 28.6 to 36.5 ps at SS by the router's figures. The
   own skew check with macro pins, the scan shift check, the four-state check,
   the drop checks and a whole sign-off run have not been run on these layouts.

@@ -10,8 +10,8 @@ launch with their slot. Configuration is over APB4 on its own clock.
 
 **Status: release 1.1 is signed off; release 1.2 is in progress on main and not signed off.** Release 1.2 adds
 the pipeline statistics counters as a functional ECO on release 1.1's layout (section Release 1.2 below). Its
-specification, RTL, testbench and ECO stages are on main, and its first ECO layouts (runs eco-01 to eco-03) miss
-setup by 4.7 ps. The hand-off views in [views/](views/), the layout picture and every figure in the table below
+specification, RTL, testbench and ECO stages are on main. A partial sign-off run of the ECO layout eco-03 passed
+frozen, equivalence and slack; the whole run and the release run are still to come. The hand-off views in [views/](views/), the layout picture and every figure in the table below
 are still release 1.1's.
 
 **Release 1.1.** The release run signoff-07 (`make signoff SIGNOFF_FLAGS=--release` from a
@@ -90,19 +90,21 @@ Pipeline statistics. The change is made as a functional ECO on release 1.1's rou
 | Counter latency and a write meeting a transfer, at the access edge | 3 edges; A - 2 lost, A - 1 kept | as specified, all three counters (own) | check-statistics-timing | met |
 | Coverage | 90% of lines and branches | 99.84% lines, 99.56% branches, none missed in the new modules | coverage in continuous integration, commit 187c08f | met |
 | Mutants | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20, four of them in the new modules | mutants in continuous integration, commit 187c08f | met |
-| Synthesized RTL equal to the RTL | equivalent | equivalent | synthesis equivalence | met |
-| Cells added by the ECO | at most twice the new logic's 600 | 853 | eco-03 | met, not yet judged by sign-off |
-| Start cells moved or removed | 0 | 0 (flow's own DEF comparison) | eco-03 | met, not yet judged by sign-off |
-| Setup at SS after the ECO | 0 ps | -4.7 ps on one counter carry path (router's extraction) | eco-03 | missed |
-| Hold at FF after the ECO | 0 ps | +1.6 ps (router's extraction) | eco-03 | met, below the flow's margin |
+| Synthesized RTL equal to the RTL, ECO netlist equal to it | equivalent | equivalent, both | synthesis equivalence; partial sign-off of eco-03 | met |
+| Cells added by the ECO | at most twice the new logic's 600 | 853 (flow's count; goal not yet judged) | eco-03 | met |
+| `[frozen]`: ports, placement, pins, pin order, outline | unchanged, no start cell moved or removed | 5 of 5 | partial sign-off of eco-03 | met |
+| Setup at SS after the ECO | 943 ps | +9.6 ps (router's extraction: -4.7 ps on a counter carry path) | partial sign-off of eco-03 | met |
+| Hold at FF after the ECO | 8 ps uncertainty | +1.8 ps on a start path (+5.9 ps in release 1.1) | partial sign-off of eco-03 | met |
 | Everything else of release 1.1's table | as above | not run on the ECO layout | | open |
 
 Closed so far: the specification, the RTL, the testbench with the new cases (wrap at four counts a cycle, writes
 meeting transfers at every offset, each reset alone with a counter read as the first access after it, the new map
 edges, reads under setup back-pressure and after the end of draw), the own timing check of the counters, and the
-ECO stages through routing and fill. Open: the setup miss, a whole sign-off run with `[frozen]`, the ECO goals and
-equivalence in the configuration, the own checks on the ECO layout, the release run, the rebuilt views and the
-integration notes. The record is [runs/eco-01.rst](runs/eco-01.rst).
+ECO stages through routing and fill, and on eco-03 sign-off's frozen, equivalence and slack checks (a run with a
+configuration outside the repository, see the record). Open: `[frozen]`, the ECO goals and the new synthesis in
+the committed configuration, the hand-off target built from the ECO layout, a whole recorded sign-off run, the
+own checks on the ECO layout (scan, four-state, skew with macro pins, SLVT, drop), the release run, the rebuilt
+views and the integration notes. The record is [runs/eco-01.rst](runs/eco-01.rst).
 
 Found on the way and not yet examined: an early draft of the testbench's setup stream, a strip continued over the
 beats of a draw that was never closed, drew strip-winding and slot errors from the existing triangle checks of the

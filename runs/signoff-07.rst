@@ -12,7 +12,7 @@ byte for byte equal to signoff-06's (SHA-256 04db0c13fdc8d19d...).
   PASS  rebuilt      7 of 7 items passed
   PASS  goals        6 of 6 items passed
   PASS  record       21 of 21 items passed
-  N/A   lock         there is no ../shared/lock, so nothing was compared
+  N/A   lock         (no lock folder beside the clone, so nothing was compared)
   SIGNOFF PASS vaf: 29 passed; not applicable: lock, frozen, antenna, levels, faults
 
 Every other check passed with the figures of signoff-06 (setup +45.7 ps, hold

@@ -3,8 +3,8 @@ CONFIG := signoff/vaf.toml
 .DEFAULT_GOAL := all
 
 include tools/tools.mk
-include flow/flow.mk
 include flow/eco.mk
+include flow/flow.mk
 include scripts/checks.mk
 
 .PHONY: all model bench mutants early equiv-placed check ci signoff views macro-views
@@ -48,7 +48,8 @@ check: check-floorplan
 ci:
 	scripts/ci.sh bench check-statistics-timing synth place equiv-placed early check-floorplan
 
-# every level from a clean checkout to the hand-off views, then the whole sign-off and the project's own checks
+# every level from a clean checkout to the hand-off views, then the whole sign-off and the project's own checks;
+# the layout is release 1.1's, rebuilt from its commit, with the statistics ECO (flow/eco.mk)
 # SIGNOFF_FLAGS may add --record or --release
 SIGNOFF_FLAGS ?=
 
@@ -58,13 +59,13 @@ IR_CLOCK_MACRO_PCT ?= 1.2
 
 # the timing models are written with sign-off's parasitics, so its extraction runs first; the drop maps and the
 # activity need the whole run
-signoff: $(MACRO_VIEWS) $(PNR_DIR)/final.gds
+signoff: $(MACRO_VIEWS) $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/power_sources.toml
 	signoff run $(CONFIG) --only parasitics --out $(BUILD)/signoff/parasitics
 	$(MAKE) views-models SIGNOFF_DIR=$(BUILD)/signoff/parasitics
 	signoff run $(CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/vaf
 	$(MAKE) checks checks-final
-	python3 scripts/ir_clock_macro.py --def $(PNR_DIR)/final.def --voltages $(BUILD)/signoff/vaf/ir \
-	  --activity "sign-off virus window" --sources $(PNR_DIR)/power_sources.toml \
-	  --site $$(sed -n 's/^monitor keep-out: centre //p' $(PNR_DIR)/1_floorplan.log) \
+	python3 scripts/ir_clock_macro.py --def $(LAYOUT_DIR)/final.def --voltages $(BUILD)/signoff/vaf/ir \
+	  --activity "sign-off virus window" --sources $(LAYOUT_DIR)/power_sources.toml \
+	  --site $$(sed -n 's/^monitor keep-out: centre //p' $(LAYOUT_FLOORPLAN).log) \
 	  --clock-tree --limit-pct $(IR_CLOCK_MACRO_PCT) --maps $(BUILD)/signoff/ir_maps
 	$(MAKE) views check-views

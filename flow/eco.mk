@@ -9,6 +9,13 @@ ECO_PATCH_TCL := $(ECO_DIR)/patch.tcl
 ECO_FINAL := $(ECO_DIR)/final
 export ECO_DIR ECO_START_DB ECO_PATCH_TCL
 
+# the layout that sign-off, the hand-off views and the checks of the layout read: release 1.2 is the ECO on
+# release 1.1's routed layout, whose floorplan and grid it keeps; LAYOUT_PLACED is the placed, unrouted ECO
+LAYOUT_DIR := $(ECO_FINAL)
+LAYOUT_PLACED := $(ECO_FINAL)/eco_placed.odb
+LAYOUT_FLOORPLAN := $(ECO_START_PNR)/1_floorplan
+LAYOUT_PRE_CTS := $(ECO_START_PNR)/3_place.odb
+
 .PHONY: eco-start eco-taps eco-final
 
 eco-start: $(ECO_START)/start.ok
@@ -41,13 +48,22 @@ eco-taps: flow/eco/taps.tcl $(ECO_START)/start.ok $(ECO_PATCH_TCL)
 	$(PNR) -exit flow/eco/taps.tcl > $(ECO_DIR)/taps.log 2>&1 || { tail -n 20 $(ECO_DIR)/taps.log; exit 1; }
 	grep -E '^(tap|core reset)' $(ECO_DIR)/taps.log
 
-ECO_SCRIPTS := $(addprefix flow/eco/,eco.tcl taps.tcl insert.tcl clock.tcl clock_feed.tcl scan.tcl) $(FLOW_SETUP) flow/summary.tcl
+ECO_SCRIPTS := $(addprefix flow/eco/,eco.tcl taps.tcl insert.tcl clock.tcl clock_feed.tcl scan.tcl) flow/setup.tcl flow/summary.tcl
 
 $(ECO_FINAL)/eco.sig: $(ECO_SCRIPTS) $(wildcard constraints/*.sdc) $(ECO_START)/start.ok $(ECO_PATCH_TCL) FORCE
 	$(signature)
 
 # a run that fails leaves no final view behind, so that make tries it again
-$(ECO_FINAL)/final.odb $(ECO_FINAL)/final.def $(ECO_FINAL)/final.v $(ECO_FINAL)/final.spef &: $(ECO_FINAL)/eco.sig
+$(ECO_FINAL)/final.odb $(ECO_FINAL)/final.def $(ECO_FINAL)/final.v $(ECO_FINAL)/final.spef $(LAYOUT_PLACED) &: $(ECO_FINAL)/eco.sig
 	$(PNR) -exit flow/eco/eco.tcl > $(ECO_FINAL)/eco.log 2>&1 || \
 	  { rm -f $(ECO_FINAL)/final.odb $(ECO_FINAL)/final.def $(ECO_FINAL)/final.v $(ECO_FINAL)/final.spef; tail -n 30 $(ECO_FINAL)/eco.log; exit 1; }
 	@cat $(ECO_FINAL)/reports/eco_summary.txt
+
+# the floorplan, grid and feed points are the start's, so the checks of the floorplan read the start's and the
+# grid's record is copied from it
+$(ECO_FINAL)/power_sources.toml: $(ECO_START)/start.ok
+	@mkdir -p $(@D)
+	cp $(ECO_START_PNR)/power_sources.toml $@
+
+$(LAYOUT_FLOORPLAN).log $(LAYOUT_FLOORPLAN).odb $(LAYOUT_FLOORPLAN).def $(LAYOUT_PRE_CTS): $(ECO_START)/start.ok
+	@test -f $@

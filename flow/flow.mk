@@ -98,13 +98,22 @@ $(PNR_DIR)/final.odb $(PNR_DIR)/final.def $(PNR_DIR)/final.v $(PNR_DIR)/final.sp
 	@cat $(PNR_DIR)/reports/6_final_summary.txt
 
 # the register file macros have no layout of their own and stay empty cells
-$(PNR_DIR)/final.gds: flow/merge_gds.py $(PNR_DIR)/final.def
-	$(PYTHON_EXE) flow/merge_gds.py --lyt $(FLOW_PLATFORM)/KLayout/asap7.lyt --def $(PNR_DIR)/final.def --out $@ \
-	  --lef $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,L SL,$(FLOW_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-	    $(FLOW_PLATFORM)/lef/fakeregfile_128x64.lef $(FLOW_PLATFORM)/lef/fakeregfile_64x64.lef \
-	  --gds $(foreach vt,L SL,$(FLOW_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
-	  --allow-empty '^fakeregfile_' > $(PNR_DIR)/final_gds.log 2>&1 || { tail -n 20 $(PNR_DIR)/final_gds.log; exit 1; }
-	@grep '^merge' $(PNR_DIR)/final_gds.log
+MERGE_GDS = $(PYTHON_EXE) flow/merge_gds.py --lyt $(FLOW_PLATFORM)/KLayout/asap7.lyt --def $< --out $@ \
+  --lef $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,L SL,$(FLOW_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+    $(FLOW_PLATFORM)/lef/fakeregfile_128x64.lef $(FLOW_PLATFORM)/lef/fakeregfile_64x64.lef \
+  --gds $(foreach vt,L SL,$(FLOW_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+  --allow-empty '^fakeregfile_' > $(@D)/final_gds.log 2>&1 || { tail -n 20 $(@D)/final_gds.log; exit 1; }
+
+$(PNR_DIR)/final.gds: $(PNR_DIR)/final.def flow/merge_gds.py
+	$(MERGE_GDS)
+	@grep '^merge' $(@D)/final_gds.log
+
+# the layout under sign-off, when it is not the full flow's own
+ifneq ($(LAYOUT_DIR),$(PNR_DIR))
+$(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.def flow/merge_gds.py
+	$(MERGE_GDS)
+	@grep '^merge' $(@D)/final_gds.log
+endif
 
 include flow/views.mk
 
@@ -114,7 +123,7 @@ check-floorplan: $(PNR_DIR)/1_floorplan.def $(PNR_DIR)/3_place.def
 layout-picture: doc/layout.png
 
 # cells under a pixel are not drawn, so the picture is taken twice as wide and then halved
-doc/layout.png: flow/layout_picture.tcl $(PNR_DIR)/final.def
-	PICTURE=$(PNR_DIR)/layout_full.png QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/layout_picture.tcl \
-	  > $(PNR_DIR)/layout_picture.log 2>&1 || { tail -n 20 $(PNR_DIR)/layout_picture.log; exit 1; }
-	$(MAGICK) $(PNR_DIR)/layout_full.png -resize 800x -strip -colors 64 PNG8:$@
+doc/layout.png: flow/layout_picture.tcl $(LAYOUT_DIR)/final.def
+	PNR_DIR=$(LAYOUT_DIR) PICTURE=$(LAYOUT_DIR)/layout_full.png QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/layout_picture.tcl \
+	  > $(LAYOUT_DIR)/layout_picture.log 2>&1 || { tail -n 20 $(LAYOUT_DIR)/layout_picture.log; exit 1; }
+	$(MAGICK) $(LAYOUT_DIR)/layout_full.png -resize 800x -strip -colors 64 PNG8:$@

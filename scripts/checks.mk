@@ -2,10 +2,10 @@ include tools/check_commands.mk
 
 CHECKS_DIR := $(BUILD)/checks
 MACRO_MODELS := macros/fakeregfile_128x64.sv macros/fakeregfile_64x64.sv
-FINAL_NETLIST := $(PNR_DIR)/final.v
-SKEW_DATABASE ?= $(PNR_DIR)/final.odb
-SKEW_SPEF ?= $(PNR_DIR)/final.spef
-ROUTED_DATABASE ?= $(PNR_DIR)/5_2_route.odb
+FINAL_NETLIST := $(LAYOUT_DIR)/final.v
+SKEW_DATABASE ?= $(LAYOUT_DIR)/final.odb
+SKEW_SPEF ?= $(LAYOUT_DIR)/final.spef
+ROUTED_DATABASE ?= $(LAYOUT_DIR)/final.odb
 CHECK_TIMEOUT := timeout 1800
 
 .PHONY: checks checks-final check-scan-placed check-scan-final check-control-x check-clock-skew \
@@ -17,20 +17,20 @@ checks: check-scan-placed check-control-x check-statistics-timing check-slvt-syn
 checks-final: check-scan-final check-clock-skew check-slvt-final utilization-route check-pin-map
 
 # the pin map of the integration notes against the routed pins
-check-pin-map: $(PNR_DIR)/final.def
+check-pin-map: $(LAYOUT_DIR)/final.def
 	python3 scripts/pin_map.py $< --check -o doc/pin_map.rst
 
-# netlist with the stitched chains, written from the placed DEF
-$(CHECKS_DIR)/3_place.v: scripts/def_netlist.tcl $(FLOW_SETUP) $(PNR_DIR)/3_place.def
+# netlist with the stitched chains, written from the placed layout
+$(CHECKS_DIR)/placed.v: scripts/def_netlist.tcl $(FLOW_SETUP) $(LAYOUT_PLACED)
 	@mkdir -p $(@D)
-	NETLIST_DEF=$(PNR_DIR)/3_place.def NETLIST_OUT=$@ $(CHECK_TIMEOUT) $(CHECK_PNR) scripts/def_netlist.tcl \
-	  > $(CHECKS_DIR)/3_place_netlist.log 2>&1 || { tail -n 20 $(CHECKS_DIR)/3_place_netlist.log; exit 1; }
+	NETLIST_DB=$(LAYOUT_PLACED) NETLIST_OUT=$@ $(CHECK_TIMEOUT) $(CHECK_PNR) scripts/def_netlist.tcl \
+	  > $(CHECKS_DIR)/placed_netlist.log 2>&1 || { tail -n 20 $(CHECKS_DIR)/placed_netlist.log; exit 1; }
 
 # scan shift through every chain
 SCAN_SHIFT = python3 scripts/scan_shift.py --bench tests/scan_shift_tb.sv --macros $(MACRO_MODELS) \
   --simulator "$(CHECK_SIM_NETLIST) scan_shift_tb"
 
-check-scan-placed: $(CHECKS_DIR)/3_place.v
+check-scan-placed: $(CHECKS_DIR)/placed.v
 	$(SCAN_SHIFT) --name scan_shift_placed --out $(CHECKS_DIR)/scan_placed $<
 
 check-scan-final: $(FINAL_NETLIST)
@@ -69,13 +69,13 @@ check-slvt-final: $(FINAL_NETLIST)
 # utilization held to the starting figure at the floorplan, and reported after placement and routing
 UTILIZATION = $(CHECK_TIMEOUT) $(CHECK_PNR) scripts/utilization.tcl
 
-check-utilization: $(PNR_DIR)/1_floorplan.odb
+check-utilization: $(LAYOUT_FLOORPLAN).odb
 	@mkdir -p $(CHECKS_DIR)
 	@UTIL_STAGE=floorplan UTIL_DATABASE=$< $(UTILIZATION) > $(CHECKS_DIR)/utilization_floorplan.log 2>&1; \
 	  status=$$?; grep -E '^(floorplan|with|utilization|CHECK)' $(CHECKS_DIR)/utilization_floorplan.log \
 	  || tail -n 20 $(CHECKS_DIR)/utilization_floorplan.log; exit $$status
 
-utilization-place: $(PNR_DIR)/3_place.odb
+utilization-place: $(LAYOUT_PLACED)
 	@mkdir -p $(CHECKS_DIR)
 	@UTIL_STAGE=place UTIL_DATABASE=$< $(UTILIZATION) > $(CHECKS_DIR)/utilization_place.log 2>&1; \
 	  status=$$?; grep -E '^(place|with|utilization|FIGURE)' $(CHECKS_DIR)/utilization_place.log \
@@ -99,17 +99,17 @@ define expect_failure
 	fi
 endef
 
-check-bad-inputs: $(CHECKS_DIR)/3_place.v $(PNR_DIR)/1_floorplan.def $(PNR_DIR)/3_place.odb
+check-bad-inputs: $(CHECKS_DIR)/placed.v $(LAYOUT_FLOORPLAN).def $(LAYOUT_PRE_CTS)
 	@mkdir -p $(CASES_DIR)
 	@for case in scan_enable scan_clock scan_open netlist_cut; do \
-	  $(MAKE_CASE) $$case $(CHECKS_DIR)/3_place.v $(CASES_DIR)/$$case.v > /dev/null || exit 1; done
+	  $(MAKE_CASE) $$case $(CHECKS_DIR)/placed.v $(CASES_DIR)/$$case.v > /dev/null || exit 1; done
 	@$(MAKE_CASE) apb_unreset rtl/vaf_apb.sv $(CASES_DIR)/vaf_apb_unreset.sv
-	@$(MAKE_CASE) floorplan_rows $(PNR_DIR)/1_floorplan.def $(CASES_DIR)/floorplan_rows.def
+	@$(MAKE_CASE) floorplan_rows $(LAYOUT_FLOORPLAN).def $(CASES_DIR)/floorplan_rows.def
 	$(call expect_failure,$(SCAN_SHIFT) --out $(CASES_DIR)/scan_enable $(CASES_DIR)/scan_enable.v,scan_enable)
 	$(call expect_failure,$(SCAN_SHIFT) --out $(CASES_DIR)/scan_clock $(CASES_DIR)/scan_clock.v,scan_clock)
 	$(call expect_failure,$(SCAN_SHIFT) --out $(CASES_DIR)/scan_open $(CASES_DIR)/scan_open.v,scan_open)
 	$(call expect_failure,$(SCAN_SHIFT) --out $(CASES_DIR)/netlist_cut $(CASES_DIR)/netlist_cut.v,netlist_cut)
-	$(call expect_failure,$(SCAN_SHIFT) --out $(CASES_DIR)/scan_time --timeout 1 $(CHECKS_DIR)/3_place.v,scan_time)
+	$(call expect_failure,$(SCAN_SHIFT) --out $(CASES_DIR)/scan_time --timeout 1 $(CHECKS_DIR)/placed.v,scan_time)
 	$(call expect_failure,$(CONTROL_X) --out $(CASES_DIR)/apb_unreset \
 	  --replace rtl/vaf_apb.sv=$(CASES_DIR)/vaf_apb_unreset.sv,apb_unreset)
 	$(call expect_failure,python3 scripts/slvt_share.py tests/cases/slvt_heavy.v,slvt_heavy)
@@ -120,5 +120,5 @@ check-bad-inputs: $(CHECKS_DIR)/3_place.v $(PNR_DIR)/1_floorplan.def $(PNR_DIR)/
 	$(call expect_failure,$(STATISTICS_TIMING) --out $(CASES_DIR)/statistics_short_setup \
 	  --replace rtl/vaf_statistics.sv=$(CASES_DIR)/statistics_short_setup.sv,statistics_short_setup)
 	$(call expect_failure,UTIL_STAGE=floorplan UTIL_DATABASE=$(CASES_DIR)/floorplan_rows.def $(UTILIZATION),floorplan_rows)
-	$(call expect_failure,SKEW_CORNER=SS SKEW_DATABASE=$(PNR_DIR)/3_place.odb SKEW_SPEF= $(CHECK_TIMEOUT) $(CHECK_PNR) \
+	$(call expect_failure,SKEW_CORNER=SS SKEW_DATABASE=$(LAYOUT_PRE_CTS) SKEW_SPEF= $(CHECK_TIMEOUT) $(CHECK_PNR) \
 	  scripts/clock_skew.tcl,skew_no_tree)

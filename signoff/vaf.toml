@@ -2,14 +2,35 @@ include = ["signoff/vaf.limits.toml", "signoff/vaf.power.toml"]
 design = "design.json"
 patience = 3
 
+# release 1.2 is the statistics ECO on release 1.1's routed layout (flow/eco.mk): the layout is the ECO's, the
+# netlist is the whole RTL synthesized again, so that equivalence proves the ECO
 [vars]
 synth = "build/synth/vaf.v"
-pnr = "build/pnr"
+pnr = "build/eco/final"
 
 [files]
 synth = "$synth"
 def = "$pnr/final.def"
 gds = "$pnr/final.gds"
+
+# release 1.1's routed layout, rebuilt from its commit, and what the ECO keeps of it
+[frozen]
+start = "build/eco/start/build/pnr/final.def"
+keep = ["ports", "placement", "pins", "pin_order", "outline"]
+
+# the ECO adds at most twice the 600 cells of the new logic that synthesis gives alone, and moves or removes
+# no cell of release 1.1
+[[goal]]
+figure = "cells_added"
+max = 1200
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
 
 [[mode]]
 name = "func"

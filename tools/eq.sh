@@ -26,9 +26,26 @@ if ! grep -q '^ *wire \[15:0\] scan_out;' "$work/in/vaf.v"; then
   exit 1
 fi
 
+# EQ_GOLDEN may name a synthesized netlist to compare with in place of the rtl, without the synthesis stages
+# as hints; its scan outputs become inner wires as the candidate's do
+EQ_GOLDEN_FILE=in/reference.v
+if [ -n "${EQ_GOLDEN:-}" ]; then
+  sed -e '0,/);/ s/ scan_out,//' \
+      -e 's/^\( *\)output \[15:0\] scan_out;/\1wire [15:0] scan_out;/' \
+      "$EQ_GOLDEN" > "$work/in/golden.v"
+  if ! grep -q '^ *wire \[15:0\] scan_out;' "$work/in/golden.v"; then
+    echo "eq.sh: no scan_out output declaration found in $EQ_GOLDEN" >&2
+    exit 1
+  fi
+  EQ_GOLDEN_FILE=in/golden.v
+fi
+
 LIBERTY_LIST=$(printf "'%s', " $SLOW_LIBS | sed 's/, $//')
-export LIBERTY_LIST EQ_THREADS
+export LIBERTY_LIST EQ_THREADS EQ_GOLDEN_FILE
 envsubst < "$tools/eq.yaml" > "$work/job.yaml"
+if [ -n "${EQ_GOLDEN:-}" ]; then
+  sed -i '/^hints:/d' "$work/job.yaml"
+fi
 
 cd "$work"
 eqcheck --config job.yaml

@@ -41,12 +41,15 @@ $(BUILD)/synth/slots_%/vaf.v: $(SYNTH_INPUTS)
 	cat $(@D)/vaf.summary.txt
 
 # equivalence of the synthesized netlist with the rtl
+# EQ_GOLDEN, when set, is a netlist that takes the place of the rtl (see tools/eq.sh)
 EQ_NETLIST ?= $(BUILD)/synth/vaf.v
 EQ_STAGES ?= $(BUILD)/synth/vaf_stages
+EQ_DIR ?= $(BUILD)/eq
+EQ_GOLDEN ?=
 
-eq: $(EQ_NETLIST)
-	SLOTS=$(SLOTS) SLOW_LIBS="$(SLOW_LIBS)" EQ_THREADS=$(SYNTH_THREADS) \
-	  tools/eq.sh $(BUILD)/eq $(EQ_NETLIST) $(EQ_STAGES) $(RTL_FILES)
+eq: $(EQ_NETLIST) $(EQ_GOLDEN)
+	SLOTS=$(SLOTS) SLOW_LIBS="$(SLOW_LIBS)" EQ_THREADS=$(SYNTH_THREADS) EQ_GOLDEN=$(EQ_GOLDEN) \
+	  tools/eq.sh $(EQ_DIR) $(EQ_NETLIST) $(EQ_STAGES) $(RTL_FILES)
 
 # the logic that the statistics ECO adds to the release 1.1 layout, synthesized alone
 PATCH_SOURCES := rtl/vaf_clock_gate.sv rtl/vaf_statistics.sv rtl/vaf_statistics_access.sv flow/eco/vaf_statistics_patch.sv

@@ -49,7 +49,8 @@ ci:
 	scripts/ci.sh bench check-statistics-timing synth place equiv-placed early check-floorplan
 
 # every level from a clean checkout to the hand-off views, then the whole sign-off and the project's own checks;
-# the layout is release 1.1's, rebuilt from its commit, with the statistics ECO (flow/eco.mk)
+# the layout is release 1.1's, rebuilt from its commit, with the statistics ECO (flow/eco.mk), and sign-off's
+# netlist is the whole RTL synthesized again, which the ECO's layout does not depend on
 # SIGNOFF_FLAGS may add --record or --release
 SIGNOFF_FLAGS ?=
 
@@ -59,7 +60,7 @@ IR_CLOCK_MACRO_PCT ?= 1.2
 
 # the timing models are written with sign-off's parasitics, so its extraction runs first; the drop maps and the
 # activity need the whole run
-signoff: $(MACRO_VIEWS) $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/power_sources.toml
+signoff: $(MACRO_VIEWS) $(SYNTH_NETLIST) $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/power_sources.toml
 	signoff run $(CONFIG) --only parasitics --out $(BUILD)/signoff/parasitics
 	$(MAKE) views-models SIGNOFF_DIR=$(BUILD)/signoff/parasitics
 	signoff run $(CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/vaf

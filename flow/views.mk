@@ -142,9 +142,12 @@ check-liberty: $(foreach model,$(VIEW_MODELS),$(VIEW_WORK)/ports_$(model)_model.
 	    --signoff-paths $(SIGNOFF_DIR)/timing/$$(echo $$model | tr _ /)/sta.tsv || status=1; \
 	done; exit $$status
 
-# the netlist view proved equal to the rtl
-check-netlist-view: $(VIEWS_DIR)/vaf.v
-	$(MAKE) eq EQ_NETLIST=$(VIEWS_DIR)/vaf.v EQ_STAGES=$(EQ_STAGES_FINAL) BUILD=$(VIEW_WORK)
+# the netlist view proved equal to the rtl in two steps: the synthesized netlist against the rtl, guided by the
+# stages of its synthesis, and the view against the synthesized netlist; the ECO's cells come from the patch's own
+# synthesis, which those stages do not hold, and a proof of the view against the rtl alone found no answer
+check-netlist-view: $(VIEWS_DIR)/vaf.v $(SYNTH_NETLIST)
+	$(MAKE) eq EQ_NETLIST=$(SYNTH_NETLIST) EQ_STAGES=$(EQ_STAGES_FINAL) EQ_DIR=$(VIEW_WORK)/eq_synth
+	$(MAKE) eq EQ_NETLIST=$(VIEWS_DIR)/vaf.v EQ_STAGES=$(EQ_STAGES_FINAL) EQ_GOLDEN=$(SYNTH_NETLIST) EQ_DIR=$(VIEW_WORK)/eq
 
 check-spef: $(VIEWS_DIR)/vaf.v $(LAYOUT_DIR)/final.def $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/vaf_$(corner).spef)
 	python3 scripts/check_spef.py --netlist $(VIEWS_DIR)/vaf.v --def $(LAYOUT_DIR)/final.def \
@@ -198,12 +201,12 @@ check-views-bad-inputs: $(VIEWS_DIR)/vaf.lef $(VIEWS_DIR)/vaf_func_SS.lib $(VIEW
 	$(call view_must_fail,python3 scripts/check_ir_maps.py $(VIEW_CASES)/ir/ir_clock_macro.log \
 	  --report $(SIGNOFF_DIR)/report.json,ir_worst_changed)
 
-# the equivalence proof of a netlist view with one gate changed must fail
+# the equivalence proof of a netlist view with one gate changed against the synthesized netlist must fail
 check-netlist-view-bad-input: $(VIEWS_DIR)/vaf.v
 	@mkdir -p $(VIEW_CASES)
 	@$(VIEW_CASE) netlist_gate_changed $< $(VIEW_CASES)/netlist_gate_changed/vaf.v > /dev/null
 	$(call view_must_fail,$(MAKE) eq EQ_NETLIST=$(VIEW_CASES)/netlist_gate_changed/vaf.v EQ_STAGES=$(EQ_STAGES_FINAL) \
-	  BUILD=$(VIEW_CASES)/netlist_gate_changed,netlist_gate_changed)
+	  EQ_GOLDEN=$(SYNTH_NETLIST) EQ_DIR=$(VIEW_CASES)/netlist_gate_changed/eq,netlist_gate_changed)
 
 # the worst late path to one port in the session that writes the models and in the open timer's, under
 # the same constraints (those of the Liberty check's model conditions), to find where a model and the

@@ -221,7 +221,8 @@ table (synth-01, place-01, place-03, signoff-01).
        descriptor gates are.
      - ``+test=resets`` (core reset alone with idle ports and in mid-traffic,
        each followed by a counter read as the first access); the four-state
-       control check on the ECO layout is still to run
+       control check of the RTL with the counters (``make check-control-x``)
+       passes
    * - 21
      - All-hit indexed lists raise ``IA_VERTICES`` by up to four a cycle, so
        it wraps after about 1.0 s, not the four seconds first given for a
@@ -241,8 +242,9 @@ table (synth-01, place-01, place-03, signoff-01).
      - The gate is fed from a higher tree net chosen by latency, with leaf
        buffers of at most 24 flops after it. ``[frozen]`` keeps the ports,
        placement, pins, pin order and outline only.
-     - sign-off skew and the own skew check with macro pins at SS and FF on
-       the ECO layout, before and after (not yet run)
+     - sign-off skew and the own skew check with macro pins on the ECO
+       layout (signoff-08): 37.2 ps, and 77.5 ps at SS and 46.6 ps at FF,
+       against 27.8, 69.1 and 42.1 ps in release 1.1 (signoff-06)
    * - 23
      - The register file is instantiated inside ``vaf_apb``, which had no
        port for the events or the counters, and the lock held
@@ -256,7 +258,8 @@ table (synth-01, place-01, place-03, signoff-01).
        fill, and removing it breaks the rule that no start cell is removed.
      - minor
      - The ECO starts from the routed database before fill and fills again.
-     - sign-off's frozen check on the ECO layout (not yet run)
+     - sign-off's frozen check on the ECO layout (signoff-08: 5 of 5) and the
+       goals on ``cells_moved`` and ``cells_removed`` (0 each)
    * - 25
      - Chains are stitched in strips of about 1,050 flops. About 100 new
        flops near the register file joined to their nearest chain lengthen
@@ -264,7 +267,9 @@ table (synth-01, place-01, place-03, signoff-01).
      - minor
      - The new flops join the chains whose strips hold or border them, and
        the run record gives every chain's length before and after.
-     - the own scan check on the ECO layout, with chain lengths (not yet run)
+     - the own scan check on the ECO layout (``make check-scan-final``):
+       every chain shifts, and chains 0 to 5 grew from 1,023 or 1,024 to
+       1,025 to 1,057 flops (signoff-08 record)
    * - 26
      - An all-hit draw with ``setup_ready`` low. ``STATUS.busy`` reads 0
        while up to 64 triangles are queued, so a read of ``IA_PRIMITIVES``

@@ -13,7 +13,7 @@ in the vaf interface specification. This document gives what the GPU level
 needs to place, connect, time, test and power the copies.
 
 Figures from layout and sign-off name the sign-off run that made them (run
-record signoff-06, release 1.1). Figures marked (estimate) rest on the
+record signoff-08, release 1.2; release 1.1's came from signoff-06). Figures marked (estimate) rest on the
 register file macros, whose timing view is typical-only and whose power is an
 assumed 3 mW each.
 
@@ -58,6 +58,127 @@ and setup and hold checks are 3 to 28 ps pessimistic. The models take the slews 
 sign-off's timer gives gates with an input that the mode holds constant (in the
 ``shift`` mode, the last gate before ``apb_ready``), so they agree with flat
 timing there.
+
+Changes in release 1.2
+======================
+
+Release 1.2 adds three 32-bit counters for the graphics APIs' pipeline
+statistics queries. They were added as a functional ECO on release 1.1's
+routed layout: release 1.1's cells, pins, outline, grid, bump sites and
+monitor keep-out stay where they were, and the new cells sit in free sites
+between them. The ports and their functions are those of release 1.1.
+
+For the driver team
+-------------------
+
+.. list-table:: New registers
+   :header-rows: 1
+   :widths: 12 22 10 56
+
+   * - Address
+     - Name
+     - Access
+     - Counts
+   * - 0x01C
+     - ``IA_VERTICES``
+     - RW
+     - active lanes (``idx_mask`` bits) of every beat transferred on the
+       index port, 0 to 4 a beat
+   * - 0x020
+     - ``IA_PRIMITIVES``
+     - RW
+     - triangles transferred on the setup port (beats with
+       ``setup_data[18]`` set)
+   * - 0x024
+     - ``VS_INVOCATIONS``
+     - RW
+     - vertices launched (transfers with ``launch_last``)
+
+The interface specification, section Pipeline statistics, defines them. In
+short:
+
+- Each counter wraps from 0xFFFF_FFFF to 0. A write sets the strobed bytes
+  and never sets ``apb_slverr``; software clears a counter by writing 0.
+- A read includes every transfer made at least three core edges before the
+  edge that performs the access. A write replaces the count: a transfer two
+  edges before it is lost, and transfers from one edge before it on are
+  added to the written value.
+- A core reset (``rst_n``) clears the counters; an APB reset (``presetn``)
+  alone leaves them.
+- ``IA_VERTICES`` minus ``VS_INVOCATIONS`` is the number of lanes served
+  without a launch (the hits), exact once ``STATUS.busy`` reads 0 with the
+  index source idle, with the counters read after that ``STATUS`` read.
+- ``IA_PRIMITIVES`` is final for a draw only once setup has taken its end of
+  draw, since ``STATUS.busy`` can read 0 while triangles still wait for
+  ``setup_ready``.
+- ``IA_VERTICES`` can rise by four a cycle and so come round in about 1.01 s
+  at 1.06 GHz. A driver that keeps 64-bit counts samples each counter at
+  least every 0.9 s.
+- The map outside the registers is now 0x028 to 0x0FF and 0x200 to 0xFFF.
+  Those addresses set ``apb_slverr`` as before. Software that relied on
+  0x01C to 0x024 setting ``apb_slverr`` must change.
+
+For integration
+---------------
+
+- The outline, signal pins, bump sites, monitor keep-out and the LEF abstract
+  are release 1.1's: the LEF written from the ECO layout equals the committed
+  one byte for byte, and ``make check-abstract`` still finds the floorplan of
+  release 1.0.1 (commit 05f4fde). The GPU's floorplan, grid and bumps need no
+  change.
+- The ECO added 853 cells (109.6 um2) and moved, resized or removed none of
+  release 1.1's (signoff-08, goals and frozen checks). Equivalence of the
+  layout's netlist with the new RTL is part of sign-off.
+- The timing models were written again. Every arc is still there, and on
+  average arcs moved by under 0.4 ps. The largest changes are on
+  ``setup_data[18]``, whose output register now also feeds the counters'
+  setup event register, and on ``idx_mask``, whose input nets now also feed the
+  index event register; every port still meets its budget in sign-off.
+- The 107 new flops joined scan chains 0 to 5, which now hold 1,025 to 1,057
+  flops (see Scan). Test patterns must be generated again from the new routed
+  netlist; a ``clk`` chain now loads in 10.57 us.
+- Setup slack at SS is now +9.6 ps, on a counter's carry, and hold at FF
+  +1.8 ps, on a register of release 1.1 (Timing). The clock skew at the
+  registers rose from 27.8 to 37.2 ps, and power in the virus window from 54.1
+  to 54.3 mW; the drop figures are unchanged (Power).
+
+.. list-table:: Largest changes of the timing models from release 1.1 (ps)
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Model
+     - Output later (late arc)
+     - Output earlier (early arc)
+     - Hold longer or shorter
+     - Setup longer
+   * - ``func`` SS
+     - +33.7 ``setup_data[18]``
+     - +32.7 ``setup_data[18]`` (later)
+     - -17.0 ``launch_ready``
+     - +12.2 ``setup_ready``
+   * - ``func`` TT
+     - +21.7 ``setup_data[18]``
+     - +21.1 ``setup_data[18]`` (later)
+     - +16.3 ``idx_mask[0]``
+     - +8.2 ``idx_mask[3]``
+   * - ``func`` FF
+     - +15.2 ``setup_data[18]``
+     - +14.8 ``setup_data[18]`` (later)
+     - +17.1 ``idx_mask[0]``
+     - +6.8 ``idx_mask[3]``
+   * - ``shift`` SS
+     - +33.7 ``setup_data[18]``
+     - +32.7 ``setup_data[18]`` (later)
+     - -17.0 ``launch_ready``
+     - +12.2 ``setup_ready``
+   * - ``shift`` FF
+     - +15.2 ``setup_data[18]``
+     - +14.8 ``setup_data[18]`` (later)
+     - +17.1 ``idx_mask[0]``
+     - +6.8 ``idx_mask[3]``
+
+``scripts/compare_models.py`` gives these from the committed models of both
+releases (release 1.1's from commit 56a2dd6), at zero slew and 10 fF.
 
 Changes in release 1.1
 ======================
@@ -178,11 +299,11 @@ Uncertainty is 30 ps for setup and 8 ps for hold on both clocks, with a 5%
 on-chip variation derate on cells and wires and 10% on the register file
 macros.
 
-The block's clock tree is balanced inside the block. In signoff-06 its mean
-latency from the ``clk`` pin to the registers was 211.8 ps at SS, 156.4 ps at
-TT and 126.3 ps at FF, and 83.7 ps, 62.1 ps and 49.8 ps from ``pclk``. The
-skew of ``clk`` at the registers was 27.8 ps, and the port registers lay
-within 13.0 ps of the mean.
+The block's clock tree is balanced inside the block. In signoff-08 its mean
+latency from the ``clk`` pin to the registers was 212.8 ps at SS, 157.1 ps at
+TT and 126.9 ps at FF, and 83.7 ps, 62.1 ps and 49.8 ps from ``pclk``. The
+skew of ``clk`` at the registers was 37.2 ps, and the port registers lay
+within 16.1 ps of the mean.
 
 Resets
 ======
@@ -354,22 +475,22 @@ their output registers in the cycle they arrive. ``launch_ready`` goes
 furthest, through the converter's three stages. No output depends on an input
 in the same cycle.
 
-.. list-table:: Block figures, signoff-06
+.. list-table:: Block figures, signoff-08
    :header-rows: 1
    :widths: 60 40
 
    * - Figure
      - Value
    * - Worst setup slack, ``func``, SS
-     - +45.7 ps
+     - +9.6 ps, on the carry of ``IA_PRIMITIVES``
    * - Worst hold slack, ``func``, FF
-     - +5.9 ps, at an input register of the index port
+     - +1.8 ps, at the scan input of a fetch generator register
    * - ``clk`` skew at the registers
-     - 27.8 ps
+     - 37.2 ps
    * - Port registers, farthest from the mean arrival
-     - 13.0 ps
+     - 16.1 ps
    * - Clock slew at the registers, TT
-     - 31.7 ps
+     - 33.4 ps
 
 Scan
 ====
@@ -378,8 +499,9 @@ Every flop is on one of 16 scan chains. Chains 0 to 14 shift on ``clk`` and
 chain 15 on ``pclk``. Each chain's ``scan_in`` and ``scan_out`` pins lie side by
 side on the south edge, the ``clk`` chains from west to east in the order of
 the strips they run through and chain 15 at the west end. The chain lengths
-below are those of the layout signed off in signoff-06, as its placement stage
-stitched them.
+below are those of the layout signed off in signoff-08: release 1.1's chains,
+as its placement stage stitched them, with the ECO's 107 new flops joined to
+chains 0 to 5.
 
 .. list-table:: Chains
    :header-rows: 1
@@ -389,11 +511,35 @@ stitched them.
      - Clock
      - Flops each
      - Output
-   * - 0, 5, 10
+   * - 0
+     - ``clk``
+     - 1,055
+     - inverted
+   * - 1
+     - ``clk``
+     - 1,056
+     - not inverted
+   * - 2
+     - ``clk``
+     - 1,057
+     - inverted
+   * - 3
+     - ``clk``
+     - 1,030
+     - not inverted
+   * - 4
+     - ``clk``
+     - 1,026
+     - not inverted
+   * - 5
+     - ``clk``
+     - 1,025
+     - inverted
+   * - 10
      - ``clk``
      - 1,023
      - inverted
-   * - 1 to 4, 6 to 9, 11 to 14
+   * - 6 to 9, 11 to 14
      - ``clk``
      - 1,024
      - not inverted
@@ -402,8 +548,8 @@ stitched them.
      - 90
      - not inverted
 
-The chains hold 15,447 flops. A ``clk`` chain loads in 10.24 us at the 10 ns
-shift clock. The ASAP7 scan flop (SDFH) has only an inverted output, so every
+The chains hold 15,554 flops. The longest ``clk`` chain loads in 10.57 us at
+the 10 ns shift clock. The ASAP7 scan flop (SDFH) has only an inverted output, so every
 stage inverts and a chain with an odd number of flops delivers its input
 inverted. The pattern generator must take each flop's polarity from the routed
 netlist.
@@ -481,20 +627,20 @@ lie at x 126.418 to 141.418 and 132.418 to 135.418, under the site at x 133.92.
      - Value
      - Run
    * - Power in the virus window, TT (estimate)
-     - 54.1 mW, about 77 mA per rail at 0.7 V
-     - signoff-06
+     - 54.3 mW, about 78 mA per rail at 0.7 V
+     - signoff-08
    * - Of that, the ten register file macros (estimate)
      - 30.2 mW
-     - signoff-06
+     - signoff-08
    * - Static drop from the block's bumps to its cells, virus window (estimate)
      - VDD 1.08% (7.6 mV), VSS 1.11% (7.8 mV)
-     - signoff-06
+     - signoff-08
    * - The same at 1.25 times virus power (estimate)
      - VDD 1.35%, VSS 1.39%
-     - signoff-06
+     - signoff-08
    * - Worst clock cell or macro, virus window (estimate)
      - VDD 1.08%, VSS 1.11%, both at macro clock buffers
-     - signoff-06
+     - signoff-08
 
 The power figure is averaged over the virus window, the steady phase of the
 virus run between the markers that its testbench prints (1,311 to 4,193 ns of
@@ -513,8 +659,8 @@ bumps are:
 
    * - Where
      - Block, release 1.0.1
-     - Block, release 1.1
-     - Left to the GPU level, release 1.1
+     - Block, releases 1.1 and 1.2
+     - Left to the GPU level, releases 1.1 and 1.2
    * - every cell, VDD
      - 1.65
      - 1.35
@@ -532,7 +678,7 @@ bumps are:
      - 1.39
      - 0.61 (4.3 mV)
 
-In both releases the worst cells are the clock buffers at the clock pins of
+In every release the worst cells are the clock buffers at the clock pins of
 line buffer macros 3 (VDD, at 170.96, 125.55) and 2 (VSS, at 141.32, 125.82),
 35 um north of the last bump row. The GPU level's own drop to the block's bumps
 near the north edge must stay within the last column. Release 1.1 was built to

@@ -1394,8 +1394,11 @@ at the nets of the layout, and adds it in stages:
    changed paths only, and the rows are filled again.
 
 Sign-off compares the result with the start under ``[frozen]``, keeping the
-ports, the placement, the pins, the pin order and the outline. Fill is the one
-exception, because new cells take sites that fill held.
+ports, the placement, the pins, the pin order and the outline. New cells take
+sites that fill held, but sign-off's frozen check and its cell counts leave
+fill cells out, so the configuration needs no exception for them: in
+signoff-08 the frozen check found 0 changes, and the goals found 853 cells
+added, 0 moved and 0 removed.
 
 Risks
 =====

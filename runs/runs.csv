@@ -23,3 +23,4 @@ eco-01,eco,-4.7,,1.6,,0,14855,79135
 eco-02,eco,-139.9,,8.1,,0,14841,78936
 eco-03,eco,-4.7,,1.6,,0,14855,79135
 signoff-08,signoff,9.6,782.1,1.8,,0,14735,74994
+signoff-09,signoff,9.6,782.1,1.8,,0,14735,74994

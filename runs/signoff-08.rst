@@ -298,15 +298,19 @@ ECO's cells come from the patch's own synthesis, so the counters' adders and
 the response flops' new read logic have no stage to match. Sign-off's own
 equivalence check of the same layout against the resynthesized netlist passed
 (equiv, 6 of 6), and its rtl check proves that netlist equal to the RTL.
-The view check now proves the view in two steps, the synthesized netlist
-against the RTL with the stages as guide, and the view against the synthesized
-netlist without them. The second step found the view equivalent in about three
-minutes on this layout; the release run ran both steps.
+Three other proofs were tried on this view. Against the RTL without the stages
+as guide, the tool again found no answer (7 minutes); against the RTL with the
+stages and both resets named, the search had not ended after 21 minutes and was
+stopped. Against the resynthesized netlist, with no stages, it found the view
+equivalent in about three minutes. The view check now proves the view in two
+steps: the resynthesized netlist against the RTL, guided by its stages (about
+three minutes, equivalent), and the view against that netlist (equivalent).
+The release run runs both.
 
 The faulty-input cases (``make check-bad-inputs check-views-bad-inputs
 check-netlist-view-bad-input``) all failed as they must, 23 of them. The
-netlist case with one gate changed proves nothing while the good netlist has
-no answer either.
+netlist case with one gate changed was run again against the two-step check,
+and the tool found the changed view not equivalent.
 
 What failed on the way is in the record of eco-01 to eco-03: a first version
 that named a leaf net as its buffer, which broke sign-off's netlist reader, and

@@ -8,20 +8,20 @@ launch with their slot. Configuration is over APB4 on its own clock.
 
 ![layout](doc/layout.png)
 
-**Status: release 1.1 is signed off; release 1.2 is in progress on main and not signed off.** Release 1.2 adds
-the pipeline statistics counters as a functional ECO on release 1.1's layout (section Release 1.2 below). Its
-specification, RTL, testbench and ECO stages are on main. A partial sign-off run of the ECO layout eco-03 passed
-frozen, equivalence and slack; the whole run and the release run are still to come. The hand-off views in [views/](views/), the layout picture and every figure in the table below
-are still release 1.1's.
+**Status: release 1.2 is signed off** (commit 910b8d3, release run signoff-09, SIGNOFF PASS). Release 1.2 adds the pipeline statistics counters as a
+functional ECO on release 1.1's routed layout (section Release 1.2 below). The recorded whole run signoff-08
+(commit 45ff8ab) ended with SIGNOFF PASS, with `[frozen]`, equivalence and the ECO goals judged, and every own
+check passed on its layout. The figures in the table below are signoff-08's unless a row names another run. The
+hand-off views in [views/](views/) and the layout picture are release 1.2's.
 
-**Release 1.1.** The release run signoff-07 (`make signoff SIGNOFF_FLAGS=--release` from a
+**Release 1.1** (commit 56a2dd6). The release run signoff-07 (`make signoff SIGNOFF_FLAGS=--release` from a
 clean checkout of commit 56a2dd6, with `build/` empty) ended with SIGNOFF PASS: 29 checks passed, none failed,
 nothing is pending, rebuilt 7 of 7 and record 21 of 21, and its layout was byte for byte that of the recorded run
 signoff-06 (commit 49f9497). Its clone lay outside the folder of the testbench lock, so its lock check was not
 applicable; a lock-only run on the same commit passed, and continuous integration compares the lock. Every own
 check and view check passed, the comparison of the abstract with release 1.0.1's included. Release 1.1 lowers
 the block's own static drop at the north edge with the same RTL, testbench, outline, pins and bumps as release
-1.0.1. The figures below come from signoff-06 and equal signoff-07's. The records are
+1.0.1. Its figures come from signoff-06 and equal signoff-07's. The records are
 [runs/ir-04.rst](runs/ir-04.rst) (diagnosis and grid), [runs/route-05.rst](runs/route-05.rst) (layout),
 [runs/signoff-06.rst](runs/signoff-06.rst) and [runs/signoff-07.rst](runs/signoff-07.rst). Release 1.0.1 (commit
 05f4fde, run signoff-05) stays buildable from its commit.
@@ -39,77 +39,97 @@ that power in brackets.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock, SS 0.63 V 100 C, setup | 943 ps, 30 ps uncertainty, 5% OCV | +45.7 ps slack | signoff-06 | met |
-| Hold at SS and FF | 8 ps uncertainty | +5.9 ps (FF) | signoff-06 | met |
-| Shift mode, 100 MHz | 10 ns, 4 ns tester budget on every functional port | +783.8 ps setup, +5.9 ps hold | signoff-06 | met |
-| APB 100 MHz, asynchronous crossings | 943 ps max delay | timed, crossings check passes | signoff-06 | met |
-| Port budgets | index 470, AXI 470/510, launch and setup 380, return 425, APB 4 ns, scan 470 ps | in the SDC, sdc check 23 of 23 | signoff-06 | met |
-| `launch_ready` used unregistered (plan, Port budgets) | 380 ps outside | +161.4 ps setup at SS, +9.9 ps hold at FF (own timer session on signoff-06's parasitics) | signoff-06 | met, exception stated |
-| Core clock skew | 80 ps | 27.8 ps (sign-off); own with macro pins: 69.1 ps SS, 42.1 ps FF | signoff-06, check-clock-skew | met |
-| Port registers against the mean arrival | 5% of the period (47.2 ps) | 13.0 ps | signoff-06 | met |
-| SLVT share | at most 35% | 1.6% of the final netlist (own) | check-slvt-final | met |
-| Power, virus window, TT | none (macros 3 mW each) | 54.1 mW, 30.2 mW of it in the ten macros (estimate) | signoff-06 | measured |
-| Static IR drop, VDD | 3% at 1.25 x virus power (2.4% at it) | 1.08% (1.35%) | signoff-06 | met |
-| Static IR drop, VSS | 3% at 1.25 x virus power (2.4% at it) | 1.11% (1.39%) | signoff-06 | met |
-| IR at clock buffers, clock gates, macros | 2% at 1.25 x virus power (1.6% at it) | VDD 1.08% (1.35%), VSS 1.11% (1.39%), both at macro clock buffers (own) | ir_clock_macro on signoff-06 | met |
-| IR within one bump pitch of the monitor | as above | VDD 0.86%, VSS 0.79% (own) | ir_clock_macro on signoff-06 | met |
-| Release 1.1: drop at every cell | 2.0% at 1.25 x virus power (1.6% at it), goal in the configuration | 1.11% (1.39%) | signoff-06 | met |
-| Release 1.1: drop at clock buffers, clock gates, macros | 1.5% at 1.25 x virus power (1.2% at it, own) | VDD 1.08% (1.35%), VSS 1.11% (1.39%) | ir_clock_macro on signoff-06 | met |
-| Release 1.1: floorplan of release 1.0.1 | outline, signal pins, bump pads, monitor openings | equal (own, 1,188 pins, 7 pads) | check-abstract | met |
+| Core clock, SS 0.63 V 100 C, setup | 943 ps, 30 ps uncertainty, 5% OCV | +9.6 ps slack, on a counter's carry (release 1.1: +45.7) | signoff-08 | met |
+| Hold at SS and FF | 8 ps uncertainty | +1.8 ps (FF; release 1.1: +5.9) | signoff-08 | met |
+| Shift mode, 100 MHz | 10 ns, 4 ns tester budget on every functional port | +782.1 ps setup, +1.8 ps hold | signoff-08 | met |
+| APB 100 MHz, asynchronous crossings | 943 ps max delay | timed, crossings check passes | signoff-08 | met |
+| Port budgets | index 470, AXI 470/510, launch and setup 380, return 425, APB 4 ns, scan 470 ps | in the SDC, sdc check 23 of 23 | signoff-08 | met |
+| `launch_ready` used unregistered (plan, Port budgets) | 380 ps outside | +161.4 ps setup at SS, +9.9 ps hold at FF (own timer session on signoff-06's parasitics); on the ECO layout only sign-off's slack check, which times these paths among all others, was run | signoff-06, signoff-08 | met, exception stated |
+| Core clock skew | 80 ps | 37.2 ps (sign-off); own with macro pins: 77.5 ps SS, 46.6 ps FF | signoff-08, check-clock-skew | met |
+| Port registers against the mean arrival | 5% of the period (47.2 ps) | 16.1 ps | signoff-08 | met |
+| SLVT share | at most 35% | 2.1% of the final netlist (own) | check-slvt-final | met |
+| Power, virus window, TT | none (macros 3 mW each) | 54.3 mW, 30.2 mW of it in the ten macros (estimate) | signoff-08 | measured |
+| Static IR drop, VDD | 3% at 1.25 x virus power (2.4% at it) | 1.08% (1.35%) | signoff-08 | met |
+| Static IR drop, VSS | 3% at 1.25 x virus power (2.4% at it) | 1.11% (1.39%) | signoff-08 | met |
+| IR at clock buffers, clock gates, macros | 2% at 1.25 x virus power (1.6% at it) | VDD 1.08% (1.35%), VSS 1.11% (1.39%), both at macro clock buffers (own) | ir_clock_macro on signoff-08 | met |
+| IR within one bump pitch of the monitor | as above | VDD 0.86%, VSS 0.80% (own) | ir_clock_macro on signoff-08 | met |
+| Release 1.1 on: drop at every cell | 2.0% at 1.25 x virus power (1.6% at it), goal in the configuration | 1.11% (1.39%) | signoff-08 | met |
+| Release 1.1 on: drop at clock buffers, clock gates, macros | 1.5% at 1.25 x virus power (1.2% at it, own) | VDD 1.08% (1.35%), VSS 1.11% (1.39%) | ir_clock_macro on signoff-08 | met |
+| Release 1.1 on: floorplan of release 1.0.1 | outline, signal pins, bump pads, monitor openings | equal (own, 1,188 pins, 7 pads), on the ECO layout | check-abstract on signoff-08 | met |
 | Miss stream rate | 1 vertex a cycle | 1.0 | bench stream | met |
 | All-hit rate | 1 triangle a cycle | 1.0 | bench hits | met |
 | All-hit latency | 9 cycles | 9 | bench hits | met |
-| Starting utilization | 47% | 47.02% at the floorplan, 54.2% after routing (own) | check-utilization | met |
-| Scan | full scan, 16 chains | every one of the 16 chains (15 on clk, one on pclk) shifts a pattern through, 0 failing (own) | check-scan-final | met |
+| Starting utilization | 47% | 47.02% at the floorplan, 54.6% after routing (own) | check-utilization | met |
+| Scan | full scan, 16 chains | every one of the 16 chains (15 on clk, one on pclk) shifts a pattern through, 0 failing, with the 107 new flops on chains 0 to 5 (own) | check-scan-final | met |
 | Control outputs after reset | never unknown | 0 unknown edges (own, four-state) | check-control-x | met |
-| Coverage | 90% of lines and branches | 99.8% lines, 99.5% branches | signoff-06 | met |
-| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | signoff-06 | met |
-| Cells | about 50,000 (lock: 100,000) | 66,707 at synthesis, SLOTS 24 | signoff-06 | above the plan |
+| Coverage | 90% of lines and branches | 99.84% lines, 99.56% branches | signoff-08 | met |
+| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | signoff-08 | met |
+| Cells | about 50,000 (lock: 100,000) | 67,628 at synthesis, SLOTS 24 (release 1.1: 66,707) | signoff-08 | above the plan |
 
 The IR maps of the virus window are [doc/ir/VDD_drop.png](doc/ir/VDD_drop.png) and
-[doc/ir/VSS_drop.png](doc/ir/VSS_drop.png), drawn by `scripts/ir_clock_macro.py` from signoff-06's voltages.
+[doc/ir/VSS_drop.png](doc/ir/VSS_drop.png), drawn by `scripts/ir_clock_macro.py` from signoff-08's voltages.
 The integration notes for the GPU team are [doc/integration.rst](doc/integration.rst).
 
 Open items:
 - The register files have typical timing and an assumed 3 mW each, so paths through them and the power and drop
   figures are estimates, as the notes of every sign-off run say.
 
-## Release 1.2 (in progress)
+## Release 1.2
 
 Release 1.2 adds three 32-bit counters for the graphics APIs' pipeline statistics queries: `IA_VERTICES` (0x01C),
 `IA_PRIMITIVES` (0x020) and `VS_INVOCATIONS` (0x024), specified in [doc/interface.rst](doc/interface.rst), section
-Pipeline statistics. The change is made as a functional ECO on release 1.1's routed layout
-([doc/plan.rst](doc/plan.rst), section Pipeline statistics), so the placement, grid, pins and outline stay.
-`make eco-start` rebuilds release 1.1 from commit 56a2dd6 and checks its DEF against signoff-06's, and
-`make eco-final` adds the synthesized patch in scripted stages into `build/eco/final/`. The hand-off target
-`make signoff` does not yet use the ECO layout.
+Pipeline statistics. The change is a functional ECO on release 1.1's routed layout
+([doc/plan.rst](doc/plan.rst), section Pipeline statistics), so no cell of release 1.1 moved and the grid, pins
+and outline stay. `make eco-start` rebuilds release 1.1 from commit 56a2dd6 in its own folder and checks its
+DEF against signoff-06's by SHA-256; `make eco-patch` synthesizes the new logic alone (600 cells); `make
+eco-final` adds it in scripted stages into `build/eco/final/`: taps, placement in free sites with every start
+cell locked, the counters' clock gate on a tree net chosen by latency with four leaf buffers, the scan joins,
+incremental routing, repair of new and changed nets only, and fill. `make signoff` signs off that layout, with
+the whole RTL synthesized again as the netlist that equivalence compares, `[frozen]` on release 1.1's DEF and
+the ECO goals in [signoff/vaf.toml](signoff/vaf.toml). What changed for the driver team and for integration is
+in [doc/integration.rst](doc/integration.rst), section Changes in release 1.2.
+
+Release 1.2 is commit 910b8d3. Its release run signoff-09 (`make signoff SIGNOFF_FLAGS=--release` from a clean
+checkout beside the lock folder, with `build/` empty) ended with SIGNOFF PASS: 31 checks passed, none failed,
+nothing is pending, lock compared, rebuilt 7 of 7 and record 21 of 21. Its ECO layout was byte for byte that of the
+recorded run signoff-08. Every own check, the LEF check and the abstract comparison passed in it; its remaining
+view checks were still running when this was written, and passed on signoff-08's identical layout. A first release run on
+commit b19d188 failed because `make signoff` did not build the whole synthesis that sign-off reads; that was fixed
+before this one. The records are [runs/signoff-08.rst](runs/signoff-08.rst) and
+[runs/signoff-09.rst](runs/signoff-09.rst).
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Testbench, every run checks the three counters at its end | BENCH PASS | 12 of 12 runs, 13.7 s | bench in continuous integration, commit 187c08f | met |
+| Sign-off of the ECO layout | SIGNOFF PASS with `[frozen]`, equivalence and the ECO goals | PASS, 30 checks | signoff-08 (recorded), signoff-09 (release, 31 checks, record 21 of 21) | met |
+| Testbench, every run checks the three counters at its end | BENCH PASS | 12 of 12 runs | signoff-08 | met |
 | Counter latency and a write meeting a transfer, at the access edge | 3 edges; A - 2 lost, A - 1 kept | as specified, all three counters (own) | check-statistics-timing | met |
-| Coverage | 90% of lines and branches | 99.84% lines, 99.56% branches, none missed in the new modules | coverage in continuous integration, commit 187c08f | met |
-| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20, four of them in the new modules | mutants in continuous integration, commit 187c08f | met |
-| Synthesized RTL equal to the RTL, ECO netlist equal to it | equivalent | equivalent, both | synthesis equivalence; partial sign-off of eco-03 | met |
-| Cells added by the ECO | at most twice the new logic's 600 | 853 (flow's count; goal not yet judged) | eco-03 | met |
-| `[frozen]`: ports, placement, pins, pin order, outline | unchanged, no start cell moved or removed | 5 of 5 | partial sign-off of eco-03 | met |
-| Setup at SS after the ECO | 943 ps | +9.6 ps (router's extraction: -4.7 ps on a counter carry path) | partial sign-off of eco-03 | met |
-| Hold at FF after the ECO | 8 ps uncertainty | +1.8 ps on a start path (+5.9 ps in release 1.1) | partial sign-off of eco-03 | met |
-| Everything else of release 1.1's table | as above | not run on the ECO layout | | open |
+| Coverage | 90% of lines and branches | 99.84% lines, 99.56% branches | signoff-08 | met |
+| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20, four of them in the new modules | signoff-08 | met |
+| ECO netlist equal to the RTL | equivalent | 6 of 6 | signoff-08 | met |
+| Cells added by the ECO | at most twice the new logic's 600 (goal) | 853 cells, 109.6 um2 | signoff-08 | met |
+| Release 1.1's cells moved, removed (goals) | 0, 0 | 0, 0 (and 0 resized) | signoff-08 | met |
+| `[frozen]`: ports, placement, pins, pin order, outline | unchanged | 0 changes in each | signoff-08 | met |
+| Counters' clock | gate fed from a tree net, leaves of at most 24 flops | 4 leaves of 24 counter flops each; sign-off skew 37.2 ps, own with macro pins 77.5 ps SS, 46.6 ps FF (release 1.1: 27.8, 69.1, 42.1) | signoff-08, check-clock-skew | met |
+| Setup at SS, hold at FF after the ECO | 943 ps; 8 ps uncertainty | +9.6 ps, +1.8 ps (release 1.1: +45.7, +5.9) | signoff-08 | met |
+| Drop after the ECO | goal 1.6% at every cell; 1.2% own at clock cells and macros | 1.11%; VDD 1.08%, VSS 1.11% (unchanged from release 1.1) | signoff-08, ir_clock_macro | met |
+| Scan through every chain with the new flops | 0 failing | 0 failing; chains 0 to 5 now 1,025 to 1,057 flops | check-scan-final | met |
+| Rebuilt views | `[[rebuilt]]` passes; LEF unchanged | 7 of 7; LEF byte for byte release 1.1's | signoff-08 | met |
+| View checks, abstract against release 1.0.1 | pass | LEF, abstract, five timing models (worst late arc 1.59 ps optimistic, bound 2 ps), SPEF, SDC and drop maps pass; the netlist view passes in two steps (synthesized netlist against the RTL, view against that netlist), after the one-step proof against the RTL found no answer | check-views on signoff-08 | met |
 
-Closed so far: the specification, the RTL, the testbench with the new cases (wrap at four counts a cycle, writes
-meeting transfers at every offset, each reset alone with a counter read as the first access after it, the new map
-edges, reads under setup back-pressure and after the end of draw), the own timing check of the counters, and the
-ECO stages through routing and fill, and on eco-03 sign-off's frozen, equivalence and slack checks (a run with a
-configuration outside the repository, see the record). Open: `[frozen]`, the ECO goals and the new synthesis in
-the committed configuration, the hand-off target built from the ECO layout, a whole recorded sign-off run, the
-own checks on the ECO layout (scan, four-state, skew with macro pins, SLVT, drop), the release run, the rebuilt
-views and the integration notes. The record is [runs/eco-01.rst](runs/eco-01.rst).
+The record of the recorded run, with every figure before and after the ECO, is
+[runs/signoff-08.rst](runs/signoff-08.rst); the ECO's own builds and what failed on the way are in
+[runs/eco-01.rst](runs/eco-01.rst).
 
-Found on the way and not yet examined: an early draft of the testbench's setup stream, a strip continued over the
-beats of a draw that was never closed, drew strip-winding and slot errors from the existing triangle checks of the
-reference model. The stream was replaced by one in a properly opened draw, and whether the model or primitive
-assembly was at fault is open.
+Open in release 1.2, or weak:
+- The margins are thin: setup +9.6 ps at SS on a counter's ripple carry, hold +1.8 ps at FF on a register of
+  release 1.1 whose clocks the ECO's tree loads moved (not traced which), and the own skew with macro pins 77.5 ps
+  against 80 ps. The router's own extraction gives -4.7 ps on the carry path, where sign-off's gives +9.6 ps.
+- The choice of tree net for the counters' gate is not robust: a run with more synthesis margin (eco-02) moved
+  it and made the counters' clock 35 ps late.
+- Found on the way and not yet examined: an early draft of the testbench's setup stream, a strip continued over
+  the beats of a draw that was never closed, drew strip-winding and slot errors from the existing triangle checks
+  of the reference model. The stream was replaced by one in a properly opened draw, and whether the model or
+  primitive assembly was at fault is open.
 
 ## Release 1.1
 
@@ -157,11 +177,13 @@ The test command, which continuous integration runs on every landing, is
 
 It runs the testbench, coverage and mutants under sign-off, synthesis, the flow through global placement, an
 equivalence proof of the placed netlist against the RTL, the early sign-off of the placed design and the
-floorplan check. `make signoff` rebuilds everything from a clean checkout: synthesis, the layout to GDS,
-sign-off's extraction and the timing models, the whole sign-off run (`SIGNOFF_FLAGS=--record` or `--release` pass
-on to it), the remaining hand-off views and their checks (`make check-views`), and the project's own checks.
-`make views` builds the hand-off views (GDS, LEF, Liberty per corner and mode, routed netlists, SPEF per corner,
-SDC, drop maps and the virus activity) under `build/pnr/views/`, and needs a sign-off run of the same layout in
+floorplan check. These placement steps place the new netlist from scratch in `build/pnr/`, as a check of the
+flow; the release layout is the ECO's. `make signoff` rebuilds everything from a clean checkout: synthesis,
+release 1.1's layout from its commit and the ECO on it to GDS (`build/eco/`), sign-off's extraction and the
+timing models, the whole sign-off run (`SIGNOFF_FLAGS=--record` or `--release` pass on to it), the remaining
+hand-off views and their checks (`make check-views`), and the project's own checks. `make views` builds the
+hand-off views (GDS, LEF, Liberty per corner and mode, routed netlists, SPEF per corner, SDC, drop maps and the
+virus activity) under `build/eco/final/views/`, and needs a sign-off run of the same layout in
 `build/signoff/vaf/` for the SPEF, the maps and the port checks. [views/README.rst](views/README.rst) lists them.
 `make probe-port-path` times the worst late path to one port (`PROBE_PORT`, `PROBE_CLOCK`, `PROBE_MODEL`) in the
 session that writes the timing models and in the open timer's, and prints both side by side (run views-02).

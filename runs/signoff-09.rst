@@ -3,8 +3,7 @@ signoff-09: release run of release 1.2
 
 ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of commit ``910b8d3``
 beside the folder of the testbench lock, with an empty ``build/``, started Thu
-Dec 24 19:53:07 UTC 2026 and had passed sign-off, the own checks, the LEF check and the abstract comparison
-at 22:00, with the remaining view checks still running. It rebuilt the whole synthesis,
+Dec 24 19:53:07 UTC 2026 and ended at 22:30:28 UTC, after 2 h 37 min, with exit status 0. It rebuilt the whole synthesis,
 release 1.1's layout from commit 56a2dd6 (its DEF checked against signoff-06's
 SHA-256), the patch's synthesis and the ECO, the GDS, sign-off's extraction and
 the timing models, the whole sign-off run, the own checks and the views with
@@ -45,9 +44,15 @@ Own checks and view checks of the run:
   ir_clock_macro: PASS, every clock buffer, clock gate and macro within 1.2% (8.40 mV)
   check_lef: PASS
   compare_abstract: PASS, 1188 signal pins compared, 7 bump sites checked
+  check_liberty: PASS for func SS, TT, FF and shift SS, FF (worst late arc 1.59 ps optimistic, shift SS)
+  netlist view: the synthesized netlist against the RTL EQUIVALENT, the view against that netlist EQUIVALENT
+  check_spef: PASS
+  check_sdc_view: PASS
+  check_ir_maps: PASS
 
-The remaining view checks (Liberty, netlist view, SPEF, SDC and drop maps) were
-still running when this record was first written.
+The views that this run built equal the committed abstract and timing models
+byte for byte. The faulty-input cases were run on the working build of the same
+layout (signoff-08), where all 23 fail as they must.
 
 A first release run on commit ``b19d188`` failed after 1 h 32 min: the ECO's
 layout does not depend on the whole synthesis, so ``make signoff`` ran sign-off

@@ -92,8 +92,8 @@ in [doc/integration.rst](doc/integration.rst), section Changes in release 1.2.
 Release 1.2 is commit 910b8d3. Its release run signoff-09 (`make signoff SIGNOFF_FLAGS=--release` from a clean
 checkout beside the lock folder, with `build/` empty) ended with SIGNOFF PASS: 31 checks passed, none failed,
 nothing is pending, lock compared, rebuilt 7 of 7 and record 21 of 21. Its ECO layout was byte for byte that of the
-recorded run signoff-08. Every own check, the LEF check and the abstract comparison passed in it; its remaining
-view checks were still running when this was written, and passed on signoff-08's identical layout. A first release run on
+recorded run signoff-08. Every own check and every view check passed in it (the netlist view in two steps,
+synthesized netlist against the RTL and view against that netlist), and `make signoff` exited 0 after 2 h 37 min. A first release run on
 commit b19d188 failed because `make signoff` did not build the whole synthesis that sign-off reads; that was fixed
 before this one. The records are [runs/signoff-08.rst](runs/signoff-08.rst) and
 [runs/signoff-09.rst](runs/signoff-09.rst).
@@ -114,7 +114,7 @@ before this one. The records are [runs/signoff-08.rst](runs/signoff-08.rst) and
 | Drop after the ECO | goal 1.6% at every cell; 1.2% own at clock cells and macros | 1.11%; VDD 1.08%, VSS 1.11% (unchanged from release 1.1) | signoff-08, ir_clock_macro | met |
 | Scan through every chain with the new flops | 0 failing | 0 failing; chains 0 to 5 now 1,025 to 1,057 flops | check-scan-final | met |
 | Rebuilt views | `[[rebuilt]]` passes; LEF unchanged | 7 of 7; LEF byte for byte release 1.1's | signoff-08 | met |
-| View checks, abstract against release 1.0.1 | pass | LEF, abstract, five timing models (worst late arc 1.59 ps optimistic, bound 2 ps), SPEF, SDC and drop maps pass; the netlist view passes in two steps (synthesized netlist against the RTL, view against that netlist), after the one-step proof against the RTL found no answer | check-views on signoff-08 | met |
+| View checks, abstract against release 1.0.1 | pass | LEF, abstract, five timing models (worst late arc 1.59 ps optimistic, bound 2 ps), SPEF, SDC and drop maps pass; the netlist view passes in two steps (synthesized netlist against the RTL, view against that netlist), after the one-step proof against the RTL found no answer | check-views on signoff-08 and signoff-09 | met |
 
 The record of the recorded run, with every figure before and after the ECO, is
 [runs/signoff-08.rst](runs/signoff-08.rst); the ECO's own builds and what failed on the way are in

@@ -50,17 +50,3 @@ EQ_GOLDEN ?=
 eq: $(EQ_NETLIST) $(EQ_GOLDEN)
 	SLOTS=$(SLOTS) SLOW_LIBS="$(SLOW_LIBS)" EQ_THREADS=$(SYNTH_THREADS) EQ_GOLDEN=$(EQ_GOLDEN) \
 	  tools/eq.sh $(EQ_DIR) $(EQ_NETLIST) $(EQ_STAGES) $(RTL_FILES)
-
-# the logic that the statistics ECO adds to the release 1.1 layout, synthesized alone
-PATCH_SOURCES := rtl/vaf_clock_gate.sv rtl/vaf_statistics.sv rtl/vaf_statistics_access.sv flow/eco/vaf_statistics_patch.sv
-PATCH_SDC := flow/eco/vaf_statistics_patch.sdc
-
-.PHONY: eco-patch
-
-eco-patch: $(BUILD)/eco/patch/vaf_statistics_patch.v
-
-$(BUILD)/eco/patch/vaf_statistics_patch.v: tools/synth_patch.tcl $(PATCH_SOURCES) $(PATCH_SDC)
-	mkdir -p $(@D)
-	SYNTH_THREADS=$(SYNTH_THREADS) $(SYNTH) tools/synth_patch.tcl $@ $(PATCH_SDC) $(PATCH_SOURCES) 2> $(@D)/vaf_statistics_patch.log \
-	  || { tail -30 $(@D)/vaf_statistics_patch.log; exit 1; }
-	cat $(@D)/vaf_statistics_patch.summary.txt

@@ -23,16 +23,13 @@ foreach inst [$block getInsts] {
 set site_width [ord::dbu_to_microns [$site getWidth]]
 set row_height [ord::dbu_to_microns [$site getHeight]]
 
-# the die is 5:3 and the core is the die less its margin m, so the die's
-# unit u solves (5u - 2m)(3u - 2m) = core area
-set utilization 0.47
+# the core is frozen at release 1.0.1's outline: 3,954 sites by 468 rows inside a margin of
+# eight rows (2.16 um), a die of 217.836 x 130.680 um, on which the bumps, the monitor
+# keep-out, the pins and the macro places all depend; the netlist's utilization is only
+# reported against it, because a core derived from a larger netlist would move all of them
 set core_space [expr {8 * $row_height}]
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
-set m $core_space
-set unit [expr {(16.0 * $m + sqrt(256.0 * $m * $m - 60.0 * (4.0 * $m * $m - $core_target))) / 30.0}]
-set rows [expr {int(round((3.0 * $unit - 2.0 * $m) / $row_height))}]
-set sites [expr {int(round((5.0 * $unit - 2.0 * $m) / $site_width))}]
-
+set rows 468
+set sites 3954
 initialize_floorplan -rows $rows -sites $sites -core_space $core_space -site [$site getName]
 source $platform/openRoad/make_tracks.tcl
 align_tracks
@@ -50,7 +47,7 @@ set core_y1 [ord::dbu_to_microns [$core yMax]]
 set die_width [expr {$die_x1 - $die_x0}]
 set die_height [expr {$die_y1 - $die_y0}]
 set core_size [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
-puts [format "outline: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um (%.1f um2), die %.2f x %.2f um, utilization %.1f%%" \
+puts [format "outline: cells %.1f um2, macros %.1f um2, frozen core %.2f x %.2f um (%.1f um2), die %.3f x %.3f um, utilization %.1f%%" \
   $cell_area $macro_area [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}] $core_size \
   $die_width $die_height [expr {100.0 * ($cell_area + $macro_area) / $core_size}]]
 

@@ -733,7 +733,11 @@ gives (10,212 + 2,715) / 0.47 = 27,504 um2, a core of 215.57 x 127.71 um and a
 die of 219.89 x 132.03 um at 47.0%. The first netlist gave 219.19 x 131.49 um
 (place-01). The standard cells alone fill about 41% of the core area left
 beside the macros. The outline is fixed at RTL freeze from the netlist of
-that time.
+that time, and the floorplan takes it as given: a core of 3,954 sites by 468
+rows and a die of 217.836 x 130.680 um, on which the bumps, the monitor
+keep-out, the pins and the macro places depend. The floorplan reports the
+netlist's utilization against that core, 47.3% for release 1.3's netlist
+before the spare cells, and the floorplan check holds the die to it.
 
 Choice of SLOTS
 ---------------
@@ -1484,6 +1488,117 @@ equivalence checker finds between release 1.2's synthesis and the fixed one,
 and its two new cells join at ``strip_odd``'s D pin, so no start cell is
 removed. In signoff-10 the frozen check found 0 changes, and the goals found
 749 cells added, 0 moved and 0 removed, setup +44.6 ps and hold +6.6 ps.
+
+Spare cells
+===========
+
+Release 1.4 takes release 1.3's RTL through the whole flow again, from
+synthesis to GDS, on the frozen outline and with the power grid of release
+1.1. The counters' clock gate is a plain cell of the netlist, placed by the
+placer and balanced by the tree builder. The build uses nothing from the
+repository's history. The base holds spare cells, so that the next release
+can be made in metal alone and checked against this layout with
+``[frozen]``.
+
+Mix
+---
+
+The spares stand in clusters of the same mix. The mix follows the fixes that a
+metal change is expected to carry: inverting or gating a condition, selecting
+between two values, a compare bit, one or two new register bits, and a delay
+cell for a new scan link or a short path, since a metal fix cannot add cells.
+
+.. list-table:: Mix of one cluster
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Function
+     - Cells (LVT)
+     - Count
+   * - inverter, two drives
+     - ``INVx1``, ``INVx3``
+     - 4, 2
+   * - buffer, two drives
+     - ``BUFx2``, ``BUFx4f``
+     - 3, 2
+   * - 2-input NAND and NOR
+     - ``NAND2x1``, ``NOR2x1``
+     - 6, 5
+   * - AND-OR
+     - ``AO21x1``, ``AO22x1``
+     - 3, 3
+   * - OR-AND
+     - ``OA21x2``, ``OA22x2``
+     - 3, 3
+   * - XOR and XNOR
+     - ``XOR2x1``, ``XNOR2x1``
+     - 2, 2
+   * - hold delay
+     - ``HB1xp67``, ``HB3xp67``
+     - 1, 1
+   * - scan flop on ``clk``
+     - ``SDFHx1``
+     - 2
+   * - tie low, at most 16 inputs each
+     - ``TIELOx1``
+     - 6
+
+A cluster thus holds 40 gates, 2 flops and 6 tie cells for its 85 gate inputs
+and the flops' 6 data, scan-in and scan-enable pins (at most 16 a tie cell).
+
+Clusters
+--------
+
+Clusters stand on a grid of 7 by 4 points over the core, 30.5 um by 31.6 um
+apart. A point on the line buffer row is dropped. A point on another macro's
+halo moves to the nearest point of an open row at least 10 um long (the one
+over the reorder buffer moves 7.3 um north). Each of the four channels between
+the line buffer pairs gets a cluster of its own at its north end, 6 um below
+the core's edge, where the AXI read data registers stand more than 30 um from
+any open row. That gives 24 grid clusters and 4 channel clusters, 28 in all,
+with 1,120 gates and 56 flops, about 1.7% of the 67,208 logic cells of the
+synthesized netlist. A further scan flop on ``pclk`` with its own tie cell
+stands at the mean place of the APB registers, for a fix in that domain. On
+the grid, a cell is at most about 22 um from the nearest cluster in a straight
+line between cell centres, and every logic cell must lie within 25 um.
+
+One cluster can build any of these alone: a condition of up to about a dozen
+two-input terms, a 4-bit equality compare (four XOR or XNOR and three NAND or
+NOR), a 6-bit 2:1 select (three AO22 and three OA22 with one inverter), or two
+new register bits with a hold multiplexer each. Together with its four
+neighbours, about 31 um away, it can build about five times that: a 16-bit
+compare, a 24-bit select or 10 register bits. A wire of 30 um costs about
+15 ps at SS, so a fix spread over several clusters belongs on a path with
+margin.
+
+Insertion and ties
+------------------
+
+Spares are named with the prefix ``spare_`` and the cluster
+(``spare_c07_nand2_3``, ``spare_c07_tie_0``). They are inserted after the
+incremental placement that follows the scan stitch and before the first
+repair, so that legalization, repair and the tree builder see them and the
+stitch never takes them. Spare gates, tie cells and the tie nets are marked
+do-not-touch, so that repair neither sizes nor removes them. Spare flops are
+left unmarked, because the tree builder must reconnect their clock pins and
+stops at a marked flop. No stage sizes or removes an unloaded flop.
+
+Gate inputs are tied low through tie cells of their own cluster and gate
+outputs are left open. A spare flop's clock pin joins the tree, so that a fix
+that uses the flop changes no clock wire. Its data, scan-in and scan-enable
+pins are tied low and it stays off the scan chains, because on a chain it
+would capture its tied data in every shift cycle. The stitch, the tree stage's
+chain reordering and its count of chained flops, the floorplan check and the
+scan shift check leave the prefix out for that reason. A fix that uses a spare
+flop joins it to its chain between two flops of its own leaf net, so that no
+new scan link crosses leaves.
+
+The spare check reads the placed, the clock tree's and the routed layout. It
+reports the clusters and the count of each spare type after each stage, checks
+the ties and open outputs, and measures the largest distance from a logic cell
+to the nearest complete cluster. It fails above 25 um or on a missing spare. A
+generated list of every spare cell with its place and cluster
+(``views/vaf_spares.csv``) goes with the hand-off views.
 
 Risks
 =====

@@ -37,8 +37,10 @@ foreach inst [$block getInsts] {
 puts "macro clock pins off the tree: [llength $macro_clock_pins]"
 
 # register tree
+# the tree builder spends skew on setup up to -max_skew; at 50 ps the registers spread over 50 ps at SS and,
+# with the macros ahead of them, broke the 72 ps bound on skew with macro pins, so it is held to 20
 set tree_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-clock_tree_synthesis -buf_list $tree_buffers -root_buf BUFx16f_ASAP7_75t_L -max_skew 50 -max_slew 60 \
+clock_tree_synthesis -buf_list $tree_buffers -root_buf BUFx16f_ASAP7_75t_L -max_skew 20 -max_slew 60 \
   -sink_clustering_size 24 -sink_clustering_max_diameter 30
 set_propagated_clock [all_clocks]
 
@@ -100,8 +102,9 @@ foreach clock [dict keys $feeds] {
 # each macro gets a buffer of its own just outside its clock pins, fed from the tree
 # net whose latency, with the buffer and its input wire, comes nearest to the target
 # the macros' setup paths have hundreds of picoseconds to spare, and their inputs need
-# 50 ps of hold, so they are clocked ahead of the registers by macro_lead at SS
-set macro_lead 70.0
+# 50 ps of hold, so they are clocked ahead of the registers by macro_lead at SS; a lead of
+# 70 ps put the spread with the macro pins over 100 ps, and 30 ps keeps it near 45
+set macro_lead 30.0
 set macro_buffer_delay 45.0
 set input_wire_delay 0.2
 set by_macro [dict create]
@@ -190,6 +193,10 @@ set next [dict create]
 set scan_flops 0
 foreach inst [$block getInsts] {
   if {[$inst findITerm SI] eq "NULL" || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  # spare flops are on no chain (their scan-in is tied low), so the reordering and its count leave them out
+  if {[string match spare_* [$inst getName]]} {
     continue
   }
   incr scan_flops

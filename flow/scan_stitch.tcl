@@ -37,6 +37,11 @@ foreach inst [$block getInsts] {
   if {[$inst findITerm SI] eq "NULL" || [$inst findITerm QN] eq "NULL"} {
     continue
   }
+  # spare flops stay off the chains: with scan enable low in capture they would take a tied input, and in
+  # shift every bit behind them would read constant
+  if {[string match spare_* [$inst getName]]} {
+    continue
+  }
   set root [clock_root [[$inst findITerm CLK] getNet]]
   if {![dict exists $domains $root]} {
     error "scan flop [$inst getName] is clocked from '$root', neither clk nor pclk"

@@ -3,7 +3,6 @@ CONFIG := signoff/vaf.toml
 .DEFAULT_GOAL := all
 
 include tools/tools.mk
-include flow/eco.mk
 include flow/flow.mk
 include scripts/checks.mk
 
@@ -48,9 +47,7 @@ check: check-floorplan
 ci:
 	scripts/ci.sh bench check-statistics-timing synth place equiv-placed early check-floorplan
 
-# every level from a clean checkout to the hand-off views, then the whole sign-off and the project's own checks;
-# the layout is release 1.1's, rebuilt from its commit, with the statistics ECO (flow/eco.mk), and sign-off's
-# netlist is the whole RTL synthesized again, which the ECO's layout does not depend on
+# every level from a clean checkout to the hand-off views, then the whole sign-off and the project's own checks
 # SIGNOFF_FLAGS may add --record or --release
 SIGNOFF_FLAGS ?=
 

@@ -8,6 +8,12 @@ export PNR_DIR SYNTH_NETLIST PNR_SDC PNR_THREADS
 
 FLOW_SETUP := flow/setup.tcl
 
+# the layout that sign-off, the hand-off views and the checks read
+LAYOUT_DIR := $(PNR_DIR)
+LAYOUT_PLACED := $(PNR_DIR)/3_place.odb
+LAYOUT_FLOORPLAN := $(PNR_DIR)/1_floorplan
+LAYOUT_PRE_CTS := $(PNR_DIR)/3_place.odb
+
 PYTHON_EXE ?= python3
 FLOW_PLATFORM := $(FLOW_HOME)/platforms/asap7
 
@@ -56,7 +62,7 @@ $(PNR_DIR)/2_pdn.odb $(PNR_DIR)/2_pdn.def $(PNR_DIR)/power_sources.toml &: $(PNR
 	$(call stage,flow/pdn.tcl,2_pdn)
 	@grep -E '^feed points' $(PNR_DIR)/2_pdn.log
 
-$(PNR_DIR)/3_place.sig: flow/place.tcl flow/scan_stitch.tcl $(FLOW_SETUP) $(wildcard constraints/*.sdc) $(PNR_DIR)/2_pdn.odb FORCE
+$(PNR_DIR)/3_place.sig: flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl $(FLOW_SETUP) $(wildcard constraints/*.sdc) $(PNR_DIR)/2_pdn.odb FORCE
 	$(signature)
 
 $(PNR_DIR)/3_place.odb $(PNR_DIR)/3_place.def &: $(PNR_DIR)/3_place.sig
@@ -108,13 +114,6 @@ $(PNR_DIR)/final.gds: $(PNR_DIR)/final.def flow/merge_gds.py
 	$(MERGE_GDS)
 	@grep '^merge' $(@D)/final_gds.log
 
-# the layout under sign-off, when it is not the full flow's own
-ifneq ($(LAYOUT_DIR),$(PNR_DIR))
-$(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.def flow/merge_gds.py
-	$(MERGE_GDS)
-	@grep '^merge' $(@D)/final_gds.log
-endif
-
 include flow/views.mk
 
 check-floorplan: $(PNR_DIR)/1_floorplan.def $(PNR_DIR)/3_place.def
@@ -127,3 +126,14 @@ doc/layout.png: flow/layout_picture.tcl $(LAYOUT_DIR)/final.def
 	PNR_DIR=$(LAYOUT_DIR) PICTURE=$(LAYOUT_DIR)/layout_full.png QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/layout_picture.tcl \
 	  > $(LAYOUT_DIR)/layout_picture.log 2>&1 || { tail -n 20 $(LAYOUT_DIR)/layout_picture.log; exit 1; }
 	$(MAGICK) $(LAYOUT_DIR)/layout_full.png -resize 800x -strip -colors 64 PNG8:$@
+
+# the router's extraction against sign-off's, on the twenty worst setup paths at SS and hold paths at FF
+CORRELATION_SPEF_DIR ?= $(BUILD)/signoff/vaf/parasitics
+.PHONY: correlation
+correlation: $(LAYOUT_DIR)/final.odb
+	@for corner in SS FF; do \
+	  CORRELATION_CORNER=$$corner CORRELATION_DB=$(LAYOUT_DIR)/final.odb CORRELATION_SDC=$(PNR_SDC) \
+	  CORRELATION_ROUTER_SPEF=$(LAYOUT_DIR)/final.spef CORRELATION_SIGNOFF_SPEF=$(CORRELATION_SPEF_DIR)/$$corner.spef \
+	  $(PNR) -exit flow/correlation.tcl > $(LAYOUT_DIR)/correlation_$$corner.log 2>&1 \
+	    || { tail -n 20 $(LAYOUT_DIR)/correlation_$$corner.log; exit 1; }; \
+	  grep '^correlation' $(LAYOUT_DIR)/correlation_$$corner.log || exit 1; done

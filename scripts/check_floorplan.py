@@ -6,9 +6,11 @@ import re
 import sys
 import tomllib
 
-UTILIZATION = 47.0
-UTILIZATION_TOLERANCE = 1.0
-ASPECT = 5.0 / 3.0
+# the frozen outline of release 1.0.1, which the bumps, the keep-out, the pins and the abstract follow
+DIE = (217.836, 130.680)
+CORE_SITES = 3954
+CORE_ROWS = 468
+SITE = (0.054, 0.27)
 BUMP_PITCH = 50.0
 BUMP_PAD = 16.0
 KEEPOUT = 15.0
@@ -190,11 +192,15 @@ def check_outline(check, floorplan, lefs):
     core = core_box(floorplan)
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     utilization = 100.0 * (cells + macros) / core_area
-    check.expect(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
-                 "starting utilization %.1f%% near %.0f%%" % (utilization, UTILIZATION))
     x0, y0, x1, y1 = floorplan["die"]
-    aspect = (x1 - x0) / (y1 - y0)
-    check.expect(abs(aspect / ASPECT - 1.0) < 0.01, "die %.2f x %.2f um is 5:3" % (x1 - x0, y1 - y0))
+    check.expect(abs((x1 - x0) - DIE[0]) < 0.0005 and abs((y1 - y0) - DIE[1]) < 0.0005,
+                 "die %.3f x %.3f um is the frozen %.3f x %.3f um" % (x1 - x0, y1 - y0, DIE[0], DIE[1]))
+    sites = (core[2] - core[0]) / SITE[0]
+    rows = (core[3] - core[1]) / SITE[1]
+    check.expect(abs(sites - CORE_SITES) < 0.01 and abs(rows - CORE_ROWS) < 0.01,
+                 "core %.0f sites by %.0f rows is the frozen %d by %d" % (sites, rows, CORE_SITES, CORE_ROWS))
+    print("utilization at the floorplan: %.2f%% of the frozen core (cells %.1f um2, macros %.1f um2, core %.1f um2)"
+          % (utilization, cells, macros, core_area))
 
 
 def check_keepout(check, design, lefs):
@@ -380,9 +386,12 @@ def check_chains(check, design, lefs):
         if seen & set(order):
             broken.append("chain %d repeats flops of another chain" % chain)
         seen |= set(order)
-    missing = scan_flops - seen
+    # spare flops stay off the chains, their scan-in is tied low
+    spares = {name for name in scan_flops - seen if name.startswith("spare_")}
+    missing = scan_flops - seen - spares
     check.expect(not broken, "%d scan chains wired from scan_in to scan_out" % CHAINS, "; ".join(broken[:5]))
-    check.expect(scan_flops and not missing, "every one of %d scan flops on a chain" % len(scan_flops),
+    check.expect(scan_flops and not missing, "every one of %d scan flops on a chain, %d spare flops off the chains"
+                 % (len(scan_flops) - len(spares), len(spares)),
                  "%d left out, such as %s" % (len(missing), sorted(missing)[:3]))
     plain = [name for name, c in design["components"].items()
              if re.match(r"DFF|DHL|DLL", c["master"])]

@@ -21,7 +21,7 @@ CHECK_TIMEOUT := timeout 1800
 # before routing, and on the final layout
 checks: check-scan-placed check-control-x check-statistics-timing check-slvt-synth check-utilization utilization-place \
   check-bench-cases
-checks-final: check-scan-final check-clock-skew check-slvt-final utilization-route check-pin-map
+checks-final: check-scan-final check-clock-skew check-slvt-final utilization-route check-pin-map check-spares
 
 # the pin map of the integration notes against the routed pins
 check-pin-map: $(LAYOUT_DIR)/final.def
@@ -107,12 +107,13 @@ define expect_failure
 	fi
 endef
 
-check-bad-inputs: $(CHECKS_DIR)/placed.v $(LAYOUT_FLOORPLAN).def $(LAYOUT_PRE_CTS)
+check-bad-inputs: $(CHECKS_DIR)/placed.v $(LAYOUT_FLOORPLAN).def $(LAYOUT_PRE_CTS) $(PNR_DIR)/3_place.def check-spares-bad-input
 	@mkdir -p $(CASES_DIR)
 	@for case in scan_enable scan_clock scan_open netlist_cut; do \
 	  $(MAKE_CASE) $$case $(CHECKS_DIR)/placed.v $(CASES_DIR)/$$case.v > /dev/null || exit 1; done
 	@$(MAKE_CASE) apb_unreset rtl/vaf_apb.sv $(CASES_DIR)/vaf_apb_unreset.sv
 	@$(MAKE_CASE) floorplan_rows $(LAYOUT_FLOORPLAN).def $(CASES_DIR)/floorplan_rows.def
+	@$(MAKE_CASE) floorplan_outline $(LAYOUT_FLOORPLAN).def $(CASES_DIR)/floorplan_outline.def
 	$(call expect_failure,$(SCAN_SHIFT) --out $(CASES_DIR)/scan_enable $(CASES_DIR)/scan_enable.v,scan_enable)
 	$(call expect_failure,$(SCAN_SHIFT) --out $(CASES_DIR)/scan_clock $(CASES_DIR)/scan_clock.v,scan_clock)
 	$(call expect_failure,$(SCAN_SHIFT) --out $(CASES_DIR)/scan_open $(CASES_DIR)/scan_open.v,scan_open)
@@ -128,6 +129,7 @@ check-bad-inputs: $(CHECKS_DIR)/placed.v $(LAYOUT_FLOORPLAN).def $(LAYOUT_PRE_CT
 	$(call expect_failure,$(STATISTICS_TIMING) --out $(CASES_DIR)/statistics_short_setup \
 	  --replace rtl/vaf_statistics.sv=$(CASES_DIR)/statistics_short_setup.sv,statistics_short_setup)
 	$(call expect_failure,UTIL_STAGE=floorplan UTIL_DATABASE=$(CASES_DIR)/floorplan_rows.def $(UTILIZATION),floorplan_rows)
+	$(call expect_failure,python3 scripts/check_floorplan.py $(CASES_DIR)/floorplan_outline.def $(PNR_DIR)/3_place.def,floorplan_outline)
 	$(call expect_failure,SKEW_CORNER=SS SKEW_LIMIT_PS=$(SKEW_LIMIT_SS) SKEW_WINDOW_PS=$(SKEW_WINDOW_PS) \
 	  SKEW_DATABASE=$(LAYOUT_PRE_CTS) SKEW_SPEF= $(CHECK_TIMEOUT) $(CHECK_PNR) \
 	  scripts/clock_skew.tcl,skew_no_tree)
@@ -140,7 +142,6 @@ check-bad-inputs: $(CHECKS_DIR)/placed.v $(LAYOUT_FLOORPLAN).def $(LAYOUT_PRE_CT
 .PHONY: check-bench-cases
 
 BENCH_CASE = python3 scripts/bench_case.py --macros $(MACRO_MODELS) --simulator "$(CHECK_SIM_BENCH)"
-RELEASE_1_2_COMMIT ?= 910b8d3
 WINDING_ERRORS := ^ERROR cycle [0-9]+: triangle vertex [AB] names slot [0-9]+ holding index [0-9a-f]+, expected index
 
 define expect_bench_failure
@@ -155,7 +156,7 @@ endef
 
 check-bench-cases:
 	@mkdir -p $(CASES_DIR)
-	@git show $(RELEASE_1_2_COMMIT):rtl/vaf_index_test.sv > $(CASES_DIR)/index_test_release_1_2.sv
+	@$(MAKE_CASE) strip_odd_kept_at_last rtl/vaf_index_test.sv $(CASES_DIR)/index_test_release_1_2.sv
 	@$(MAKE_CASE) strip_odd_clear_on_first rtl/vaf_index_test.sv $(CASES_DIR)/strip_odd_clear_on_first.sv
 	$(call expect_bench_failure,$(BENCH_CASE) --out $(CASES_DIR)/release_1_2_directed --plusargs "+test=draws +boundaries=directed" \
 	  --replace rtl/vaf_index_test.sv=$(CASES_DIR)/index_test_release_1_2.sv,release_1_2_directed,$(WINDING_ERRORS))
@@ -167,3 +168,41 @@ check-bench-cases:
 	  --replace rtl/vaf_index_test.sv=$(CASES_DIR)/strip_odd_clear_on_first.sv,strip_odd_clear_on_first_random,$(WINDING_ERRORS))
 	$(call expect_bench_failure,$(BENCH_CASE) --out $(CASES_DIR)/boundaries_without_strip_odd \
 	  --plusargs "+test=draws +boundaries=random +drop_state=6",boundaries_without_strip_odd,^ERROR cycle [0-9]+: no boundary of kind .* in state strip 2 odd )
+
+# spare cells after placement, the clock tree and routing, and their hand-off list
+.PHONY: check-spares spare-list check-spares-bad-input
+
+SPARES_PLACED_DEF ?= $(PNR_DIR)/3_place.def
+SPARES_CTS_DEF ?= $(PNR_DIR)/4_cts.def
+SPARES_ROUTED_DEF ?= $(LAYOUT_DIR)/final.def
+
+check-spares: $(SPARES_PLACED_DEF) $(SPARES_CTS_DEF) $(SPARES_ROUTED_DEF)
+	python3 scripts/check_spares.py --stage place=$(SPARES_PLACED_DEF) --stage cts=$(SPARES_CTS_DEF) \
+	  --stage route=$(SPARES_ROUTED_DEF)
+
+spare-list: $(LAYOUT_DIR)/views/vaf_spares.csv
+
+$(LAYOUT_DIR)/views/vaf_spares.csv: $(SPARES_ROUTED_DEF) scripts/spare_list.py
+	@mkdir -p $(@D)
+	python3 scripts/spare_list.py $(SPARES_ROUTED_DEF) -o $@
+
+# the spare check on a routed layout without one channel cluster, and on a placed one with a tie cell over its
+# fanout, each of which must fail for its own fault and not because the case could not be read
+define expect_spares_failure
+	@if python3 scripts/check_spares.py $(1) > $(CASES_DIR)/$(2).out 2>&1; then \
+	  echo "$(2): passed on a faulty input"; cat $(CASES_DIR)/$(2).out; exit 1; \
+	elif ! grep -qE '$(strip $(3))' $(CASES_DIR)/$(2).out; then \
+	  echo "$(2): failed, but not as expected"; grep -E '^(spares: MISS|spares: could|CHECK)' $(CASES_DIR)/$(2).out; exit 1; \
+	else \
+	  echo "$(2): fails as it must: $$(grep -h '^CHECK' $(CASES_DIR)/$(2).out | head -1)"; \
+	fi
+endef
+
+check-spares-bad-input: $(SPARES_PLACED_DEF) $(SPARES_ROUTED_DEF)
+	@mkdir -p $(CASES_DIR)
+	@$(MAKE_CASE) spares_cluster $(SPARES_ROUTED_DEF) $(CASES_DIR)/spares_cluster.def
+	@$(MAKE_CASE) spares_tie_fanout $(SPARES_PLACED_DEF) $(CASES_DIR)/spares_tie_fanout.def
+	$(call expect_spares_failure,--stage route=$(CASES_DIR)/spares_cluster.def,spares_cluster,\
+	  ^spares: MISS route: cluster c25 misses 48 of 48)
+	$(call expect_spares_failure,--stage place=$(CASES_DIR)/spares_tie_fanout.def,spares_tie_fanout,\
+	  ^spares: MISS place: tie net spare_c03_tie_0_lo has 17 loads)

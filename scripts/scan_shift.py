@@ -111,9 +111,12 @@ def main():
     on_chains = [flop for chain in chains for flop in chain["flops"]]
     registers = {name for master, name, _ in top.instances
                  if cell_models.STORAGE.match(master)}
-    left_out = sorted(registers - set(on_chains))
+    # spare flops stay off the chains, their scan-in is tied low
+    spares = {name for name in registers - set(on_chains) if name.startswith("spare_")}
+    left_out = sorted(registers - set(on_chains) - spares)
     repeated = len(on_chains) - len(set(on_chains))
-    print("chains hold %d of %d registers" % (len(set(on_chains)), len(registers)))
+    print("chains hold %d of %d registers, %d spare flops off the chains left out"
+          % (len(set(on_chains)), len(registers) - len(spares), len(spares)))
     if left_out or repeated:
         print("scan shift: %d registers on no chain (such as %s), %d on two"
               % (len(left_out), ", ".join(left_out[:3]), repeated))

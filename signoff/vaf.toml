@@ -2,38 +2,16 @@ include = ["signoff/vaf.limits.toml", "signoff/vaf.power.toml"]
 design = "design.json"
 patience = 3
 
-# release 1.2 is the statistics ECO on release 1.1's routed layout (flow/eco.mk): the layout is the ECO's, the
-# netlist is the whole RTL synthesized again, so that equivalence proves the ECO
 [vars]
 synth = "build/synth/vaf.v"
-pnr = "build/eco/final"
+pnr = "build/pnr"
 
 [files]
 synth = "$synth"
 def = "$pnr/final.def"
 gds = "$pnr/final.gds"
 
-# release 1.1's routed layout, rebuilt from its commit, and what the ECO keeps of it
-[frozen]
-start = "build/eco/start/build/pnr/final.def"
-keep = ["ports", "placement", "pins", "pin_order", "outline"]
-
-# the ECO adds at most twice the 652 cells of the new logic (650 that synthesis gives the counters alone, and 2
-# for the strip parity), and moves or removes no cell of release 1.1
-[[goal]]
-figure = "cells_added"
-max = 1304
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-# release 1.3 restores the margins that release 1.2's counters took: setup and hold, each the worst over both
-# modes and every corner
+# setup and hold margins held since release 1.3, each the worst over both modes and every corner
 [[goal]]
 figure = "setup_slack_ns"
 min = 0.040
@@ -108,6 +86,11 @@ built = "$pnr/views/vaf.lef"
 [[rebuilt]]
 committed = "views/vaf_*.lib"
 built = "$pnr/views/vaf_*.lib"
+
+# the spare cells with their places and clusters, for the engineer who makes the next metal fix
+[[rebuilt]]
+committed = "views/vaf_spares.csv"
+built = "$pnr/views/vaf_spares.csv"
 
 # fixed fields of the AXI read and the setup beat
 [[allow]]

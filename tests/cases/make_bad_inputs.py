@@ -37,12 +37,83 @@ def rewire(text, instance, pin, new_net):
     return text[:start] + changed + text[end:]
 
 
+def def_statements(path):
+    # section and statement name of every line of a DEF
+    section = None
+    name = None
+    with open(path) as stream:
+        for line in stream:
+            words = line.split()
+            if section is None and words and words[0] in ("COMPONENTS", "NETS"):
+                section = words[0]
+                name = None
+            elif section and words[:2] == ["END", section]:
+                section = None
+            elif section and words[:1] == ["-"]:
+                name = words[1]
+            yield line, section, name if section else None
+
+
+def remove_cluster(source, output, cluster):
+    # the cluster's cells, its tie nets and its pins on other nets
+    prefix = "spare_%s_" % cluster
+    pin = re.compile(r" \( %s\S+ \S+ \)" % prefix)
+    removed = {"COMPONENTS": set(), "NETS": set()}
+    for _, section, name in def_statements(source):
+        if name and name.startswith(prefix):
+            removed[section].add(name)
+    if len(removed["COMPONENTS"]) < 40 or not removed["NETS"]:
+        raise SystemExit("cluster %s not found in %s" % (cluster, source))
+    pins = 0
+    with open(output, "w") as handle:
+        for line, section, name in def_statements(source):
+            words = line.split()
+            if words and words[0] in removed and len(words) == 3:
+                line = "%s %d ;\n" % (words[0], int(words[1]) - len(removed[words[0]]))
+            elif name and name.startswith(prefix):
+                continue
+            elif section == "NETS":
+                line, count = pin.subn("", line)
+                pins += count
+            handle.write(line)
+    print("spares_cluster: %d cells, %d tie nets and %d pins on other nets of %s removed"
+          % (len(removed["COMPONENTS"]), len(removed["NETS"]), pins, cluster))
+
+
+def overload_tie(source, output, cluster):
+    # one load of the second tie net moves to the first, which already drives the most
+    full, donor = "spare_%s_tie_0_lo" % cluster, "spare_%s_tie_1_lo" % cluster
+    head = []
+    for line, _, name in def_statements(source):
+        if name == donor:
+            head.append(line.split(" + ")[0])
+    loads = re.findall(r"\( (\S+) (\S+) \)", " ".join(head))
+    moved = [load for load in loads if load != ("spare_%s_tie_1" % cluster, "L")][:1]
+    if not moved:
+        raise SystemExit("tie net %s not found in %s" % (donor, source))
+    text = "( %s %s )" % moved[0]
+    added = taken = 0
+    with open(output, "w") as handle:
+        for line, _, name in def_statements(source):
+            if name == donor and not taken and " " + text in line:
+                line = line.replace(" " + text, "", 1)
+                taken += 1
+            elif name == full and not added and line.lstrip().startswith("- " + full + " "):
+                line = line.replace("( spare_%s_tie_0 L )" % cluster, "( spare_%s_tie_0 L ) %s" % (cluster, text), 1)
+                added += 1
+            handle.write(line)
+    if added != 1 or taken != 1:
+        raise SystemExit("could not move %s from %s to %s" % (text, donor, full))
+    print("spares_tie_fanout: %s moved from %s to %s" % (text, donor, full))
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("case", choices=["scan_enable", "scan_clock", "scan_open", "netlist_cut",
                                          "apb_unreset", "floorplan_rows", "slvt_heavy",
                                          "statistics_write_keeps_event", "statistics_short_setup",
-                                         "strip_odd_clear_on_first"])
+                                         "strip_odd_clear_on_first", "strip_odd_kept_at_last",
+                                         "floorplan_outline", "spares_cluster", "spares_tie_fanout"])
     parser.add_argument("source", nargs="?", help="netlist, floorplan DEF or RTL file to derive from")
     parser.add_argument("output")
     parser.add_argument("--macros", nargs="*", default=["macros/fakeregfile_128x64.sv", "macros/fakeregfile_64x64.sv"])
@@ -63,6 +134,14 @@ def main():
         lines.append("endmodule")
         with open(args.output, "w") as handle:
             handle.write("\n".join(lines) + "\n")
+        return
+
+    if args.case == "spares_cluster":
+        # a channel cluster, without which cells near its channel lie more than 25 um from any cluster
+        remove_cluster(args.source, args.output, "c25")
+        return
+    if args.case == "spares_tie_fanout":
+        overload_tie(args.source, args.output, "c03")
         return
 
     with open(args.source) as handle:
@@ -106,12 +185,53 @@ def main():
         text, count = re.subn(r"next_odd = test_last \? 1'b0 : odd;", "next_odd = test_first ? 1'b0 : odd;", text)
         if count != 1:
             raise SystemExit("strip winding clear not found in %s" % args.source)
+    elif args.case == "strip_odd_kept_at_last":
+        # release 1.2's index test: the strip winding outlives idx_last, so a strip continued after a draw that
+        # closed on an odd triangle count swaps vertices A and B
+        text, count = re.subn(r"next_odd = test_last \? 1'b0 : odd;", "next_odd = odd;", text)
+        if count != 1:
+            raise SystemExit("strip winding clear not found in %s" % args.source)
     elif args.case == "floorplan_rows":
         # the rows of the northern half are dropped, which halves the core
         heights = [int(y) for y in re.findall(r"^ROW \S+ \S+ \S+ (\S+) ", text, re.M)]
         middle = (min(heights) + max(heights)) // 2
         text = "".join(line for line in text.splitlines(True)
                        if not (line.startswith("ROW ") and int(line.split()[4]) > middle))
+    elif args.case == "floorplan_outline":
+        # the core that release 1.3's netlist gives at 47%, with the die grown by the same margins
+        sites, rows = 3966, 470
+        row = re.compile(r"^ROW (\S+) (\S+) (\d+) (\d+) (\S+) DO (\d+) BY 1 STEP (\d+) 0 ;$", re.M)
+        found = row.findall(text)
+        die = re.search(r"^DIEAREA \( 0 0 \) \( (\d+) (\d+) \) ;$", text, re.M)
+        if not found or not die:
+            raise SystemExit("rows or die not found in %s" % args.source)
+        step = int(found[0][6])
+        heights = sorted({int(r[3]) for r in found})
+        height = heights[1] - heights[0]
+        west = min(int(r[2]) for r in found)
+        east = max(int(r[2]) + int(r[5]) * step for r in found)
+        wider = sites - (east - west) // step
+        higher = rows - len(heights)
+        if wider <= 0 or higher <= 0:
+            raise SystemExit("the core of %s is not smaller than %d sites by %d rows" % (args.source, sites, rows))
+        text = text.replace(die.group(0), "DIEAREA ( 0 0 ) ( %d %d ) ;"
+                            % (int(die.group(1)) + wider * step, int(die.group(2)) + higher * height))
+
+        def widen(match):
+            if int(match.group(3)) + int(match.group(6)) * step != east:
+                return match.group(0)
+            return match.group(0).replace(" DO %s " % match.group(6), " DO %d " % (int(match.group(6)) + wider))
+
+        text = row.sub(widen, text)
+        last = [r for r in found if int(r[3]) == heights[-1]][-1]
+        orient = last[4]
+        added = []
+        for k in range(higher):
+            orient = {"N": "FS", "FS": "N"}[orient]
+            added.append("ROW ROW_%d %s %d %d %s DO %d BY 1 STEP %d 0 ;"
+                         % (len(heights) + k, last[1], west, heights[-1] + (k + 1) * height, orient, sites, step))
+        end = text.index("\n", text.index("ROW %s " % last[0]))
+        text = text[:end + 1] + "\n".join(added) + "\n" + text[end + 1:]
     with open(args.output, "w") as handle:
         handle.write(text)
 

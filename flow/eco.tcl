@@ -28,12 +28,15 @@ set summary [open $reports/5_3_eco_summary.txt w]
 puts $summary "routed, before the ECO (parasitics from [expr {$spef_dir eq {} ? {the routed database} : $spef_dir}])"
 timing_summary $summary
 
-# hold is held to a margin, because sign-off times each corner alone, with a reference
-# register for the port delays of that corner, and read input paths up to 6 ps worse
+# margins from the router's extraction against sign-off's on the twenty worst paths of each
+# (make correlation on release 1.4's layout): sign-off read setup 4.4 to 12.9 ps better and
+# hold 0.1 to 1.1 ps worse, so setup is held to 36 ps for the goal of 40 and hold to 8 ps for
+# the goal of 5, which also covers sign-off's per-corner reference register for port delays
+set setup_margin 36.0
 set hold_margin 8.0
 set missed [dict create max 0 min 0]
 foreach side {max min} {
-  set floor [expr {$side eq "max" ? 0.0 : $hold_margin}]
+  set floor [expr {$side eq "max" ? $setup_margin : $hold_margin}]
   foreach path [find_timing_paths -path_delay $side -group_path_count 1] {
     if {[get_property $path slack] < $floor} {
       dict incr missed $side
@@ -54,7 +57,7 @@ if {[dict get $missed max] + [dict get $missed min] == 0} {
   unset_dont_use {HB*xp67_ASAP7*}
   global_route -start_incremental
   set sides [expr {[dict get $missed max] > 0 ? {} : {-hold}}]
-  repair_timing {*}$sides -hold_margin $hold_margin -hold_missed_only -few_cells
+  repair_timing {*}$sides -setup_margin $setup_margin -hold_margin $hold_margin -hold_missed_only -few_cells
   detailed_placement
 
   set touched {}

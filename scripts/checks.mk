@@ -119,6 +119,7 @@ check-bad-inputs: $(CHECKS_DIR)/placed.v $(LAYOUT_FLOORPLAN).def $(LAYOUT_PRE_CT
 	$(call expect_failure,$(SCAN_SHIFT) --out $(CASES_DIR)/scan_open $(CASES_DIR)/scan_open.v,scan_open)
 	$(call expect_failure,$(SCAN_SHIFT) --out $(CASES_DIR)/netlist_cut $(CASES_DIR)/netlist_cut.v,netlist_cut)
 	$(call expect_failure,$(SCAN_SHIFT) --out $(CASES_DIR)/scan_time --timeout 1 $(CHECKS_DIR)/placed.v,scan_time)
+	$(call expect_failure,$(SCAN_SHIFT) --out $(CASES_DIR)/scan_balance --balance-pct 0.05 $(CHECKS_DIR)/placed.v,scan_balance)
 	$(call expect_failure,$(CONTROL_X) --out $(CASES_DIR)/apb_unreset \
 	  --replace rtl/vaf_apb.sv=$(CASES_DIR)/vaf_apb_unreset.sv,apb_unreset)
 	$(call expect_failure,python3 scripts/slvt_share.py tests/cases/slvt_heavy.v,slvt_heavy)

@@ -86,6 +86,8 @@ def main():
     parser.add_argument("--simulator", required=True, help="command that compiles and runs a file list")
     parser.add_argument("--timeout", type=int, default=1200)
     parser.add_argument("--name", default="scan_shift")
+    parser.add_argument("--balance-pct", type=float, default=5.0,
+                        help="largest spread of the clk chains' lengths, in percent of the shortest")
     args = parser.parse_args()
 
     os.makedirs(args.out, exist_ok=True)
@@ -167,7 +169,17 @@ def main():
         return 1
     verdict = "PASS" if failing == 0 else "FAIL"
     print("CHECK %s_failing_chains %d 0 %s" % (args.name, failing, verdict))
-    return 0 if verdict == "PASS" else 1
+
+    # chains of one clock shift together, so the longest sets the test time
+    clk_lengths = [results[number][1] for number in range(CHAINS) if results[number][0] == "clk"]
+    if not clk_lengths:
+        print("CHECK %s_clk_chain_spread_pct N/A %.1f FAIL" % (args.name, args.balance_pct))
+        return 1
+    spread = 100.0 * (max(clk_lengths) - min(clk_lengths)) / min(clk_lengths)
+    balance = "PASS" if spread <= args.balance_pct else "FAIL"
+    print("clk chains: %d, %d to %d flops, spread %.2f%%" % (len(clk_lengths), min(clk_lengths), max(clk_lengths), spread))
+    print("CHECK %s_clk_chain_spread_pct %.2f %.1f %s" % (args.name, spread, args.balance_pct, balance))
+    return 0 if verdict == "PASS" and balance == "PASS" else 1
 
 
 if __name__ == "__main__":

@@ -119,7 +119,7 @@ include flow/views.mk
 check-floorplan: $(PNR_DIR)/1_floorplan.def $(PNR_DIR)/3_place.def
 	python3 scripts/check_floorplan.py $^
 
-layout-picture: doc/layout.png
+layout-picture: doc/layout.png doc/spares.png
 
 # cells under a pixel are not drawn, so the picture is taken twice as wide and then halved
 doc/layout.png: flow/layout_picture.tcl $(LAYOUT_DIR)/final.def
@@ -137,3 +137,10 @@ correlation: $(LAYOUT_DIR)/final.odb
 	  $(PNR) -exit flow/correlation.tcl > $(LAYOUT_DIR)/correlation_$$corner.log 2>&1 \
 	    || { tail -n 20 $(LAYOUT_DIR)/correlation_$$corner.log; exit 1; }; \
 	  grep '^correlation' $(LAYOUT_DIR)/correlation_$$corner.log || exit 1; done
+
+# the spare cells over the cells and macros: gates red, flops cyan, and each cluster's 25 um reach
+doc/spares.png: flow/spare_picture.tcl scripts/spare_picture.py $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/views/vaf_spares.csv
+	PNR_DIR=$(LAYOUT_DIR) PICTURE=$(LAYOUT_DIR)/spares_cells.png QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/spare_picture.tcl \
+	  > $(LAYOUT_DIR)/spare_picture.log 2>&1 || { tail -n 20 $(LAYOUT_DIR)/spare_picture.log; exit 1; }
+	python3 scripts/spare_picture.py --def $(LAYOUT_DIR)/final.def --spares $(LAYOUT_DIR)/views/vaf_spares.csv \
+	  --cells $(LAYOUT_DIR)/spares_cells.png --magick $(MAGICK) -o $@

@@ -8,8 +8,8 @@ review and are resolved in the interface specification. Cases 16 to 18 were
 found when the units first ran together in the testbench, and case 19 in the
 trial synthesis. Cases 20 to 26 were found in the review of the pipeline
 statistics change of release 1.2, cases 27 to 34 in the review of release
-1.3's plan, and case 35 in the triage of the strip errors that release 1.2
-left open. A covering run is either a run of the testbench
+1.3's plan, case 35 in the triage of the strip errors that release 1.2
+left open, and cases 36 to 43 in the review of release 1.4's plan. A covering run is either a run of the testbench
 (``+test=`` and its name) or a flow or sign-off run with a record in the run
 table (synth-01, place-01, place-03, signoff-01).
 
@@ -379,6 +379,92 @@ table (synth-01, place-01, place-03, signoff-01).
        setup back-pressure, and the random boundaries); ``make
        check-bench-cases`` (release 1.2's index test and a mutant that clears
        the parity at ``idx_first`` both fail)
+   * - 36
+     - The floorplan sized the core from the netlist at 47%. Release 1.3's
+       netlist is about 80 um2 larger than the freeze netlist, which gives
+       3,966 sites by 469 or 470 rows instead of 3,954 by 468 and a die of
+       about 28,620 to 28,670 um2 against the locked 28,466.0 to 28,467.5.
+       Bumps, keep-out and pins follow the die, so the abstract comparison and
+       the grid's rebuilt check would fail too. Continuous integration placed
+       the release 1.2 and 1.3 netlists on that outline unseen, because the
+       floorplan check tested only 5:3 and 47 plus or minus 1%.
+     - serious
+     - The floorplan takes the frozen core (3,954 sites by 468 rows, 2.16 um
+       margin) and reports the netlist's utilization against it (47.3%). The
+       floorplan check holds the die to 217.836 x 130.680 um and the core to
+       3,954 by 468.
+     - the floorplan check in continuous integration, which fails on a
+       netlist-derived outline (case ``floorplan_outline`` of ``make
+       check-bad-inputs``); sign-off's die area check and the abstract check
+       in signoff-12 and signoff-13
+   * - 37
+     - Spare scan flops inserted before the stitch join chains, and with scan
+       enable low each takes its tied data in every capture, so every bit
+       behind it in shift reads constant. Inserted after the stitch, the tree
+       stage's chain reordering traces each flop's scan input to a tie cell
+       and stops, and its count of chained flops is short by the spares.
+     - serious
+     - Spares carry the prefix ``spare_`` and are inserted after the
+       incremental placement that follows the stitch. The stitch, the
+       reordering and its count, the floorplan check and the scan shift check
+       leave the prefix out, each with the reason.
+     - ``make check-scan-placed`` and ``check-scan-final`` (16 chains shift,
+       57 spare flops off the chains); the tree stage's log (chains of 1,031
+       to 1,032 flops on ``clk``), route-06
+   * - 38
+     - Marking every spare as untouchable stops the tree builder at the first
+       spare flop, whose clock pin it must reconnect.
+     - serious
+     - Only spare gates, tie cells and tie nets are marked. Spare flops stay
+       unmarked, and the spare check counts every spare after placement, the
+       tree and routing.
+     - ``make check-spares`` on route-06 (1,346 spares at each stage, 57 spare
+       flops on tree nets)
+   * - 39
+     - A regular 30 um grid outside the macro halos puts no cluster in the
+       four channels between the line buffer pairs, where AXI read data
+       registers lie 33.5 um or more from any open row. The plan gave no
+       distance measure, and in Manhattan measure the centre of a 30 um square
+       is 30 um from every cluster.
+     - serious
+     - One cluster at the north end of each channel, 28 clusters in all, and
+       the distance is a straight line between cell centres.
+     - ``make check-spares`` on the placed and routed layout (largest distance
+       22.99 um), which fails with channel cluster c25 removed (case
+       ``spares_cluster``)
+   * - 40
+     - ``make signoff`` ran the bench cases that must fail, which took release
+       1.2's index test from the history, and the abstract check, which took
+       release 1.0.1's LEF from it. In a depth-one clone or a source export
+       both fail, although the build must need no history.
+     - serious
+     - Release 1.2's index test is made by reversing the parity fix in a
+       script (case ``strip_odd_kept_at_last``), and the abstract is compared
+       with the committed ``views/vaf.lef``, which equals release 1.0.1's.
+     - the release run signoff-13 from a depth-one clone
+   * - 41
+     - Spare flops on ``clk`` alone leave a fix in the ``pclk`` domain (about
+       90 flops) with no register.
+     - minor
+     - One ``pclk`` spare flop with its own tie cell stands at the mean place
+       of the APB registers.
+     - ``make check-spares`` (the ``apb`` group, its flop traced to ``pclk``)
+   * - 42
+     - A spare flop joined to the nearest chain can make a scan link across
+       clock leaves, the cause of most hold misses before the chains were
+       ordered by leaf, and a metal fix cannot add a delay cell.
+     - minor
+     - A used spare flop joins its chain between two flops of its own leaf
+       net (plan, Spare cells), and each cluster holds two hold delay cells.
+     - the metal fix of the next release; the mix is counted by ``make
+       check-spares``
+   * - 43
+     - "Within the fanout limit" bound nothing, since no constraint or
+       sign-off setting sets a maximum fanout.
+     - minor
+     - At most 16 inputs to a tie cell.
+     - ``make check-spares`` (169 tie nets of 3 to 16 loads), which fails on a
+       tie net of 17 loads (case ``spares_tie_fanout``)
 
 Found sound in the first review: the 27 bits needed on the setup port, the
 512-bit launch beat, a reorder buffer entry within 128 bits, the macros'

@@ -137,13 +137,11 @@ if {abs(round($core_y0 / $m4_pitch) * $m4_pitch - $core_y0) > 1e-6} {
   error "the core's origin ($core_y0 um) is no whole number of M4 tracks ($m4_pitch um)"
 }
 set row_y0 [snap [expr {$core_y1 - $line_height}] $core_y0 $m4_pitch]
-set channel_centres {}
 for {set k 0} {$k < 4} {incr k} {
   set x [expr {$row_x0 + $k * $pair_width}]
   place_macro -macro_name [lindex $line_macros $k] -location [list $x $row_y0] -orientation MY -exact
   place_macro -macro_name [lindex $line_macros [expr {$k + 4}]] \
     -location [list [expr {$x + $line_width + $channel}] $row_y0] -orientation R0 -exact
-  lappend channel_centres [expr {$x + $line_width + $channel / 2.0}]
 }
 
 # reorder buffer pair, between the index test and the line buffer row
@@ -188,58 +186,44 @@ foreach name [concat $line_macros $rob_macros] {
   [$block findInst $name] setPlacementStatus FIRM
 }
 
-# pins by interface side
-proc ports {args} {
-  set names {}
-  foreach pattern $args {
-    foreach port [get_ports $pattern] {
-      lappend names [get_full_name $port]
+# signal pins are frozen at release 1.0.1's places, which the committed abstract holds; placed
+# from the netlist again, 1,170 of the 1,188 pins moved, because the placer follows the cells
+# that each pin drives
+set abstract [open $::env(FROZEN_PINS_LEF)]
+set pin_name {}
+set layer_name {}
+set frozen 0
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+while {[gets $abstract line] >= 0} {
+  if {[regexp {^  PIN (\S+)$} $line -> pin_name]} {
+    set layer_name {}
+  } elseif {[regexp {^      LAYER (\S+) ;} $line -> layer_name]} {
+  } elseif {[regexp {^        RECT (\S+) (\S+) (\S+) (\S+) ;} $line -> x0 y0 x1 y1] && $pin_name ni {VDD VSS}} {
+    set bterm [$block findBTerm $pin_name]
+    if {$bterm eq "NULL"} {
+      error "the frozen abstract has pin $pin_name, which the netlist does not"
     }
+    if {[llength [$bterm getBPins]] > 0} {
+      error "pin $pin_name has more than one shape in the frozen abstract"
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer_name] \
+      [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+    $bpin setPlacementStatus PLACED
+    incr frozen
   }
-  return [lsort -dictionary -unique $names]
 }
-
-proc span {edge from to} {
-  return [format "%s:%.2f-%.2f" $edge [expr {max($from, 0.0)}] $to]
-}
-
-set_io_pin_constraint -pin_names [ports pclk presetn apb_*] \
-  -region [span left [expr {$die_y0 + 0.64 * $die_height}] [expr {$die_y0 + 0.97 * $die_height}]]
-set_io_pin_constraint -pin_names [ports idx_*] \
-  -region [span left [expr {$die_y0 + 0.08 * $die_height}] [expr {$die_y0 + 0.62 * $die_height}]]
-
-set_io_pin_constraint -pin_names [ports axi_ar* axi_rvalid axi_rready axi_rid* axi_rresp* axi_rlast] \
-  -region [span top [expr {$row_x0 - 30.0}] [expr {$row_x0 - 1.0}]]
-for {set k 0} {$k < 4} {incr k} {
-  set bits {}
-  for {set b [expr {64 * $k}]} {$b < 64 * ($k + 1)} {incr b} {
-    lappend bits "axi_rdata\[$b\]"
+close $abstract
+set unplaced {}
+foreach bterm [$block getBTerms] {
+  if {[llength [$bterm getBPins]] == 0} {
+    lappend unplaced [$bterm getName]
   }
-  set x [lindex $channel_centres $k]
-  set_io_pin_constraint -pin_names $bits -region [span top [expr {$x - 10.0}] [expr {$x + 10.0}]] -group -order
 }
-
-set_io_pin_constraint -pin_names [ports launch_*] \
-  -region [span right [expr {$die_y0 + 0.24 * $die_height}] [expr {$die_y0 + 0.97 * $die_height}]]
-set_io_pin_constraint -pin_names [ports setup_* ret_valid] \
-  -region [span right [expr {$die_y0 + 0.05 * $die_height}] [expr {$die_y0 + 0.22 * $die_height}]]
-
-# the chains are not wired yet, so their ports are placed by hand: each chain's pair
-# side by side, the 15 clk chains west to east in the order of the strips that they
-# are stitched through, and the pclk chain at the west end, nearest the APB slave
-set centre_x [expr {$die_x0 + $die_width / 2.0}]
-set_io_pin_constraint -pin_names [ports clk rst_n test_mode scan_en] \
-  -region [span bottom [expr {$centre_x + 0.5}] [expr {$centre_x + 3.5}]]
-set scan_step [expr {0.92 * $die_width / 15.0}]
-for {set i 0} {$i < 15} {incr i} {
-  set x [expr {$die_x0 + 0.04 * $die_width + ($i + 0.5) * $scan_step}]
-  set_io_pin_constraint -pin_names [list "scan_in\[$i\]" "scan_out\[$i\]"] \
-    -region [span bottom [expr {$x - 2.5}] [expr {$x - 0.5}]]
+if {[llength $unplaced] > 0} {
+  error "pins missing from the frozen abstract: [lrange $unplaced 0 9]"
 }
-set_io_pin_constraint -pin_names [list {scan_in[15]} {scan_out[15]}] \
-  -region [span bottom [expr {$die_x0 + 3.5}] [expr {$die_x0 + 0.04 * $die_width - 0.5}]]
-
-place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -corner_avoidance 3.0
+puts "pins: $frozen placed from $::env(FROZEN_PINS_LEF)"
 
 # taps, rows cut around the macros
 set taps {}

@@ -2,9 +2,10 @@ PNR_DIR ?= $(BUILD)/pnr
 SYNTH_NETLIST ?= $(BUILD)/synth/vaf.v
 PNR_SDC ?= constraints/flow.sdc
 PNR_THREADS ?= 6
+FROZEN_PINS_LEF ?= views/vaf.lef
 OPENROAD ?= openroad
 MAGICK ?= magick
-export PNR_DIR SYNTH_NETLIST PNR_SDC PNR_THREADS
+export PNR_DIR SYNTH_NETLIST PNR_SDC PNR_THREADS FROZEN_PINS_LEF
 
 FLOW_SETUP := flow/setup.tcl
 
@@ -41,12 +42,12 @@ define stage
 	$(PNR) -exit $(1) > $(PNR_DIR)/$(2).log 2>&1 || { tail -n 30 $(PNR_DIR)/$(2).log; exit 1; }
 endef
 
-$(PNR_DIR)/1_floorplan.sig: flow/floorplan.tcl flow/bumps.tcl $(FLOW_SETUP) $(SYNTH_NETLIST) FORCE
+$(PNR_DIR)/1_floorplan.sig: flow/floorplan.tcl flow/bumps.tcl $(FLOW_SETUP) $(SYNTH_NETLIST) $(FROZEN_PINS_LEF) FORCE
 	$(signature)
 
 $(PNR_DIR)/1_floorplan.odb $(PNR_DIR)/1_floorplan.def &: $(PNR_DIR)/1_floorplan.sig
 	$(call stage,flow/floorplan.tcl,1_floorplan)
-	@grep -E '^(outline|monitor)' $(PNR_DIR)/1_floorplan.log
+	@grep -E '^(outline|monitor|pins)' $(PNR_DIR)/1_floorplan.log
 
 $(PNR_DIR)/1_scan.sig: flow/scan_swap.tcl $(FLOW_SETUP) $(PNR_DIR)/1_floorplan.odb FORCE
 	$(signature)

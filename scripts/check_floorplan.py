@@ -237,6 +237,34 @@ def check_keepout(check, design, lefs):
     check.expect(not high, "no supply wire in the sense line opening", ", ".join(high))
 
 
+def check_frozen_pins(check, design, abstract):
+    # every signal pin at the centre and on the layer of its shape in the frozen abstract
+    frozen = {}
+    name = layer = None
+    for line in open(abstract):
+        words = line.split()
+        if words[:1] == ["PIN"]:
+            name, layer = words[1], None
+        elif words[:1] == ["LAYER"] and name:
+            layer = words[1]
+        elif words[:1] == ["RECT"] and name and name not in ("VDD", "VSS"):
+            x0, y0, x1, y1 = (float(v) for v in words[1:5])
+            frozen[name] = (layer, (x0 + x1) / 2.0, (y0 + y1) / 2.0)
+    if not frozen:
+        raise ValueError("no signal pin in %s" % abstract)
+    moved = []
+    for pin_name, (layer, x, y) in sorted(frozen.items()):
+        pin = design["pins"].get(pin_name) or design["pins"].get(re.sub(r"([\[\]])", r"\\\1", pin_name))
+        if pin is None or pin["x"] is None:
+            moved.append("%s is missing" % pin_name)
+        elif pin["layer"] != layer or abs(pin["x"] - x) > 0.0011 or abs(pin["y"] - y) > 0.0011:
+            moved.append("%s on %s at (%.3f, %.3f), frozen on %s at (%.3f, %.3f)"
+                         % (pin_name, pin["layer"], pin["x"], pin["y"], layer, x, y))
+    extra = len([n for n in design["pins"] if n not in ("VDD", "VSS")]) - len(frozen)
+    check.expect(not moved and extra == 0, "%d signal pins where the frozen abstract has them" % len(frozen),
+                 "%d moved or missing, %d extra; %s" % (len(moved), max(extra, 0), "; ".join(moved[:3])))
+
+
 def check_pins(check, design):
     x0, y0, x1, y1 = design["die"]
     wrong = []
@@ -429,6 +457,7 @@ def main():
     check_outline(check, floorplan, lefs)
     check_keepout(check, placed, lefs)
     check_pins(check, placed)
+    check_frozen_pins(check, placed, os.path.join(root, "views", "vaf.lef"))
     check_macros(check, placed, lefs)
     check_chains(check, placed, lefs)
     check_layers(check, placed, root)

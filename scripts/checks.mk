@@ -114,6 +114,7 @@ check-bad-inputs: $(CHECKS_DIR)/placed.v $(LAYOUT_FLOORPLAN).def $(LAYOUT_PRE_CT
 	@$(MAKE_CASE) apb_unreset rtl/vaf_apb.sv $(CASES_DIR)/vaf_apb_unreset.sv
 	@$(MAKE_CASE) floorplan_rows $(LAYOUT_FLOORPLAN).def $(CASES_DIR)/floorplan_rows.def
 	@$(MAKE_CASE) floorplan_outline $(LAYOUT_FLOORPLAN).def $(CASES_DIR)/floorplan_outline.def
+	@$(MAKE_CASE) floorplan_pin_moved $(PNR_DIR)/3_place.def $(CASES_DIR)/floorplan_pin_moved.def
 	$(call expect_failure,$(SCAN_SHIFT) --out $(CASES_DIR)/scan_enable $(CASES_DIR)/scan_enable.v,scan_enable)
 	$(call expect_failure,$(SCAN_SHIFT) --out $(CASES_DIR)/scan_clock $(CASES_DIR)/scan_clock.v,scan_clock)
 	$(call expect_failure,$(SCAN_SHIFT) --out $(CASES_DIR)/scan_open $(CASES_DIR)/scan_open.v,scan_open)
@@ -131,6 +132,7 @@ check-bad-inputs: $(CHECKS_DIR)/placed.v $(LAYOUT_FLOORPLAN).def $(LAYOUT_PRE_CT
 	  --replace rtl/vaf_statistics.sv=$(CASES_DIR)/statistics_short_setup.sv,statistics_short_setup)
 	$(call expect_failure,UTIL_STAGE=floorplan UTIL_DATABASE=$(CASES_DIR)/floorplan_rows.def $(UTILIZATION),floorplan_rows)
 	$(call expect_failure,python3 scripts/check_floorplan.py $(CASES_DIR)/floorplan_outline.def $(PNR_DIR)/3_place.def,floorplan_outline)
+	$(call expect_failure,python3 scripts/check_floorplan.py $(LAYOUT_FLOORPLAN).def $(CASES_DIR)/floorplan_pin_moved.def,floorplan_pin_moved)
 	$(call expect_failure,SKEW_CORNER=SS SKEW_LIMIT_PS=$(SKEW_LIMIT_SS) SKEW_WINDOW_PS=$(SKEW_WINDOW_PS) \
 	  SKEW_DATABASE=$(LAYOUT_PRE_CTS) SKEW_SPEF= $(CHECK_TIMEOUT) $(CHECK_PNR) \
 	  scripts/clock_skew.tcl,skew_no_tree)

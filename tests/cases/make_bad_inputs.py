@@ -113,7 +113,8 @@ def main():
                                          "apb_unreset", "floorplan_rows", "slvt_heavy",
                                          "statistics_write_keeps_event", "statistics_short_setup",
                                          "strip_odd_clear_on_first", "strip_odd_kept_at_last",
-                                         "floorplan_outline", "spares_cluster", "spares_tie_fanout"])
+                                         "floorplan_outline", "floorplan_pin_moved", "spares_cluster",
+                                         "spares_tie_fanout"])
     parser.add_argument("source", nargs="?", help="netlist, floorplan DEF or RTL file to derive from")
     parser.add_argument("output")
     parser.add_argument("--macros", nargs="*", default=["macros/fakeregfile_128x64.sv", "macros/fakeregfile_64x64.sv"])
@@ -197,6 +198,13 @@ def main():
         middle = (min(heights) + max(heights)) // 2
         text = "".join(line for line in text.splitlines(True)
                        if not (line.startswith("ROW ") and int(line.split()[4]) > middle))
+    elif args.case == "floorplan_pin_moved":
+        # clk, the one pin that every copy's clock tree at the GPU level reaches, one M7 pitch east
+        pin = re.compile(r"(- clk \+ NET clk .*?\+ PLACED \( )(\d+) (\d+)( \))", re.S)
+        text, count = pin.subn(lambda m: "%s%d %s%s" % (m.group(1), int(m.group(2)) + 64, m.group(3), m.group(4)),
+                               text, count=1)
+        if count != 1:
+            raise SystemExit("pin clk not found in %s" % args.source)
     elif args.case == "floorplan_outline":
         # the core that release 1.3's netlist gives at 47%, with the die grown by the same margins
         sites, rows = 3966, 470

@@ -29,10 +29,10 @@ puts $summary "routed, before the ECO (parasitics from [expr {$spef_dir eq {} ? 
 timing_summary $summary
 
 # margins from the router's extraction against sign-off's on the twenty worst paths of each
-# (make correlation on release 1.4's layout): sign-off read setup 4.4 to 12.9 ps better and
-# hold 0.1 to 1.1 ps worse, so setup is held to 36 ps for the goal of 40 and hold to 8 ps for
-# the goal of 5, which also covers sign-off's per-corner reference register for port delays
-set setup_margin 36.0
+# (make correlation on release 1.4's layout): sign-off read setup 3.8 to 15.0 ps better and
+# hold up to 1.9 ps worse (at the line buffer macros' write data), so setup is held to 37 ps
+# for the goal of 40 and hold to 8 ps for the goal of 5
+set setup_margin 37.0
 set hold_margin 8.0
 set missed [dict create max 0 min 0]
 foreach side {max min} {

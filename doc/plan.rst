@@ -832,6 +832,11 @@ south edge. Each chain's ``scan_in`` and ``scan_out`` lie side by side, the 15
 ``clk`` chains along the south edge in the order of the strips they are
 stitched through and the ``pclk`` chain at its west end below the APB slave.
 
+These regions placed the pins of release 1.0.1 from its netlist. The pins are
+frozen since then: from release 1.4 the floorplan places each pin where the
+committed abstract has it, because placed from a later netlist within the
+same regions 1,170 of the 1,188 pins moved (run route-06).
+
 Port budgets
 ------------
 

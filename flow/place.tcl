@@ -28,6 +28,16 @@ source flow/spares.tcl
 
 # sign-off wants a buffer at every port that switches
 buffer_ports
+
+# repair must leave each port's buffer as the only cell on its net: the tree stage's setup
+# repair had once moved two of the reset synchronizer's loads from the buffer onto rst_n
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  set cells [$net getITerms]
+  if {[llength $cells] == 1 && [string match BUF* [[[[lindex $cells 0] getInst] getMaster] getName]]} {
+    $net setDoNotTouch 1
+  }
+}
 estimate_parasitics -placement
 repair_design
 

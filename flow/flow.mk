@@ -1,7 +1,7 @@
 PNR_DIR ?= $(BUILD)/pnr
 SYNTH_NETLIST ?= $(BUILD)/synth/vaf.v
 PNR_SDC ?= constraints/flow.sdc
-PNR_THREADS ?= 6
+PNR_THREADS ?= 8
 FROZEN_PINS_LEF ?= views/vaf.lef
 OPENROAD ?= openroad
 MAGICK ?= magick

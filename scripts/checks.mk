@@ -103,7 +103,7 @@ define expect_failure
 	@if $(1) > $(CASES_DIR)/$(2).out 2>&1; then \
 	  echo "$(2): passed on a faulty input"; cat $(CASES_DIR)/$(2).out; exit 1; \
 	else \
-	  echo "$(2): fails as it must: $$(grep -h '^CHECK' $(CASES_DIR)/$(2).out | head -1)"; \
+	  echo "$(2): fails as it must: $$(grep -hE '^(CHECK.*FAIL|MISS)' $(CASES_DIR)/$(2).out | head -1)"; \
 	fi
 endef
 

@@ -29,9 +29,9 @@ puts $summary "routed, before the ECO (parasitics from [expr {$spef_dir eq {} ? 
 timing_summary $summary
 
 # margins from the router's extraction against sign-off's on the twenty worst paths of each
-# (make correlation on release 1.4's layout): sign-off read setup 3.8 to 15.0 ps better and
-# hold up to 1.9 ps worse (at the line buffer macros' write data), so setup is held to 37 ps
-# for the goal of 40 and hold to 8 ps for the goal of 5
+# (make correlation on release 1.4's layout): sign-off read setup 3.3 to 14.6 ps better and
+# hold up to 1.9 ps worse (at index input ports and the line buffer macros' write data), so
+# setup is held to 37 ps for the goal of 40 and hold to 8 ps for the goal of 5
 set setup_margin 37.0
 set hold_margin 8.0
 set missed [dict create max 0 min 0]

@@ -593,9 +593,8 @@ Every flop is on one of 16 scan chains. Chains 0 to 14 shift on ``clk`` and
 chain 15 on ``pclk``. Each chain's ``scan_in`` and ``scan_out`` pins lie side by
 side on the south edge, the ``clk`` chains from west to east in the order of
 the strips they run through and chain 15 at the west end. The chain lengths
-below are those of the layout signed off in signoff-10: release 1.1's chains,
-as its placement stage stitched them, with the ECO's 113 new flops joined to
-chains 0 to 2.
+below are those of release 1.4's layout (signoff-13), whose placement stage
+stitched every flop anew. The 57 spare flops are on no chain.
 
 .. list-table:: Chains
    :header-rows: 1
@@ -605,28 +604,20 @@ chains 0 to 2.
      - Clock
      - Flops each
      - Output
-   * - 0
+   * - 0, 1, 3, 4, 6, 7, 9, 10, 12, 13
      - ``clk``
-     - 1,060
-     - not inverted
-   * - 1, 2
-     - ``clk``
-     - 1,062
-     - not inverted
-   * - 5, 10
-     - ``clk``
-     - 1,023
+     - 1,031
      - inverted
-   * - 3, 4, 6 to 9, 11 to 14
+   * - 2, 5, 8, 11, 14
      - ``clk``
-     - 1,024
+     - 1,032
      - not inverted
    * - 15
      - ``pclk``
      - 90
      - not inverted
 
-The chains hold 15,560 flops. The longest ``clk`` chain loads in 10.62 us at
+The chains hold 15,560 flops. The longest ``clk`` chain loads in 10.32 us at
 the 10 ns shift clock. The ASAP7 scan flop (SDFH) has only an inverted output, so every
 stage inverts and a chain with an odd number of flops delivers its input
 inverted. The pattern generator must take each flop's polarity from the routed

@@ -1358,9 +1358,27 @@ pending list with its figure.
    * - ``hit_latency_cycles``
      - at most 9
      - sign-off bench figure
+   * - Setup and hold slack, worst over modes and corners, from release 1.3
+     - at least +40 ps and +5 ps
+     - sign-off goals
+   * - Counters' clock against the registers within 25 um, from release 1.3
+     - within 10 ps at SS and FF
+     - own script
+   * - Die and signal pins, from release 1.4
+     - release 1.0.1's outline and pins
+     - own floorplan check, sign-off's die area, own abstract comparison
+   * - Scan chains, from release 1.4
+     - 16 chains, every one shifts, spare flops off them, ``clk`` chains
+       within 5% of each other in length
+     - own scan shift check
+   * - Spare cells, from release 1.4
+     - every planned spare present, every logic cell within 25 um of a
+       complete cluster
+     - own spare check
 
 The hand-off views are GDS, LEF, a Liberty timing model, the routed netlist,
-SPEF and SDC, and IR maps with the virus activity behind them. The
+SPEF and SDC, IR maps with the virus activity behind them, and from release
+1.4 the spare list. The
 fakeregfile macros have only a typical timing view, so paths through them
 carry the larger derate and their figures are estimates.
 

@@ -13,8 +13,8 @@ in the vaf interface specification. This document gives what the GPU level
 needs to place, connect, time, test and power the copies.
 
 Figures from layout and sign-off name the sign-off run that made them (run
-record signoff-10, release 1.3; release 1.2's came from signoff-08 and release
-1.1's from signoff-06). Figures marked (estimate) rest on the
+record signoff-13, release 1.4; release 1.3's came from signoff-10, release
+1.2's from signoff-08 and release 1.1's from signoff-06). Figures marked (estimate) rest on the
 register file macros, whose timing view is typical-only and whose power is an
 assumed 3 mW each.
 
@@ -59,6 +59,95 @@ and setup and hold checks are 3 to 28 ps pessimistic. The models take the slews 
 sign-off's timer gives gates with an input that the mode holds constant (in the
 ``shift`` mode, the last gate before ``apb_ready``), so they agree with flat
 timing there.
+
+Changes in release 1.4
+======================
+
+Release 1.4 is a new base layout of release 1.3's design. The RTL, ports,
+registers and their functions are release 1.3's. The block went through the
+whole flow again, from synthesis to GDS, on the frozen outline, signal pins
+and power grid, and its layout now holds spare cells, so that a later fix can
+be made in metal alone.
+
+For integration
+---------------
+
+- The abstract is unchanged: the LEF written from the new layout equals the
+  committed one, release 1.0.1's, byte for byte. The outline, signal pins,
+  bump sites, monitor keep-out and its opening are where they were, and the
+  GPU's floorplan, grid and bumps need no change.
+- The clock tree was built anew. Its mean latency from ``clk`` to the
+  registers is now 237.6 ps at SS against 212.0 ps in release 1.3, so
+  outputs come on average about 23 ps later at SS and input hold needs about
+  27 ps more (table below). The largest changes are at ``setup_data[26]``,
+  whose output is 89.8 ps later at SS (456.3 ps), and at ``setup_ready``, whose
+  hold is 86.5 ps longer (164.8 ps), because the counters' event register is
+  now placed near that port. Every port meets its budget in sign-off
+  (signoff-13), and the GPU level must time the copies with the new models.
+- Every cell was placed anew, so test patterns must be generated again from the
+  new routed netlist. The 15 ``clk`` chains now hold 1,031 or 1,032 flops and
+  load in 10.32 us (Scan).
+- Setup slack at SS is +43.8 ps and hold at FF +6.4 ps (Timing). Power in
+  the virus window is 55.0 mW and the drop is VDD 1.07% and VSS 1.12%
+  (Power).
+
+.. list-table:: Largest changes of the timing models from release 1.3 (ps)
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Model
+     - Output later (late arc)
+     - Output later (early arc)
+     - Hold longer
+     - Setup shorter
+   * - ``func`` SS
+     - +89.8 ``setup_data[26]``, mean +23.4
+     - +93.0 ``setup_data[26]``, mean +23.2
+     - +86.5 ``setup_ready``, mean +26.8
+     - -81.0 ``rst_n``, mean -21.8
+   * - ``func`` TT
+     - +60.7 ``setup_data[26]``, mean +18.0
+     - +62.0 ``setup_data[26]``, mean +17.9
+     - +64.7 ``setup_ready``, mean +21.5
+     - -54.7 ``rst_n``, mean -17.6
+   * - ``func`` FF
+     - +43.6 ``setup_data[26]``, mean +14.3
+     - +44.3 ``setup_data[26]``, mean +14.7
+     - +55.6 ``setup_ready``, mean +19.0
+     - -39.5 ``rst_n``, mean -15.3
+   * - ``shift`` SS
+     - +89.8 ``setup_data[26]``, mean +23.4
+     - +93.0 ``setup_data[26]``, mean +23.1
+     - +86.0 ``setup_ready``, mean +26.8
+     - -64.4 ``idx_valid``, mean -21.6
+   * - ``shift`` FF
+     - +43.6 ``setup_data[26]``, mean +14.3
+     - +44.3 ``setup_data[26]``, mean +14.6
+     - +55.3 ``setup_ready``, mean +19.0
+     - -35.6 ``apb_addr[8]``, mean -15.2
+
+``scripts/compare_models.py`` gives these from the committed models of both
+releases (release 1.3's from commit fe659f2), at zero slew and 10 fF. Every
+arc of release 1.3's models is still there.
+
+Spare cells
+-----------
+
+The layout holds 28 clusters of spare cells for fixes in metal alone, about
+30 um apart over the standard cell rows and one at the north end of each
+channel between the line buffer pairs, and one spare flop on ``pclk`` beside
+the APB registers. Each cluster holds 40 gates (inverters, buffers, 2-input
+NAND and NOR, AND-OR, OR-AND, XOR, XNOR and two hold delay cells) and two
+scan flops on ``clk``, with their inputs tied low through tie cells of the
+cluster and their outputs open. The spare flops are clocked by the tree and
+stay off the scan chains. Every logic cell lies within 25 um of a cluster
+(22.85 um at most). ``views/vaf_spares.csv`` lists every spare cell with
+its place and cluster, and ``doc/spares.png`` shows them.
+
+A later release that uses spares changes only the wiring layers of the block,
+so the GPU level takes a new GDS, netlist, parasitics and timing models of the
+same abstract. The spares add 1,346 cells (139.6 um2) and draw 0.08 mW in the
+virus window, most of it in the clocks of the 57 spare flops.
 
 Changes in release 1.3
 ======================
@@ -393,11 +482,11 @@ Uncertainty is 30 ps for setup and 8 ps for hold on both clocks, with a 5%
 on-chip variation derate on cells and wires and 10% on the register file
 macros.
 
-The block's clock tree is balanced inside the block. In signoff-10 its mean
-latency from the ``clk`` pin to the registers was 212.0 ps at SS, 156.5 ps at
-TT and 126.5 ps at FF, and 83.8 ps, 62.1 ps and 49.8 ps from ``pclk``. The
-skew of ``clk`` at the registers was 27.8 ps, and the port registers lay
-within 12.7 ps of the mean.
+The block's clock tree is balanced inside the block. In signoff-13 its mean
+latency from the ``clk`` pin to the registers was 237.6 ps at SS, 176.8 ps at
+TT and 143.2 ps at FF, and 138.4 ps, 102.9 ps and 82.7 ps from ``pclk``. The
+skew of ``clk`` at the registers was 25.3 ps, and the port registers lay
+within 11.2 ps of the mean.
 
 Resets
 ======
@@ -569,22 +658,22 @@ their output registers in the cycle they arrive. ``launch_ready`` goes
 furthest, through the converter's three stages. No output depends on an input
 in the same cycle.
 
-.. list-table:: Block figures, signoff-10
+.. list-table:: Block figures, signoff-13
    :header-rows: 1
    :widths: 60 40
 
    * - Figure
      - Value
    * - Worst setup slack, ``func``, SS
-     - +44.6 ps, between two fetch generator stages
+     - +43.8 ps, into the converter's launch register
    * - Worst hold slack, ``func``, FF
-     - +6.6 ps, at a line buffer macro's write data
+     - +6.4 ps, at a line buffer macro's write data
    * - ``clk`` skew at the registers
-     - 27.8 ps
+     - 25.3 ps
    * - Port registers, farthest from the mean arrival
-     - 12.7 ps
+     - 11.2 ps
    * - Clock slew at the registers, TT
-     - 31.7 ps
+     - 33.8 ps
 
 Scan
 ====
@@ -696,20 +785,20 @@ lie at x 126.418 to 141.418 and 132.418 to 135.418, under the site at x 133.92.
      - Value
      - Run
    * - Power in the virus window, TT (estimate)
-     - 54.3 mW, about 78 mA per rail at 0.7 V
-     - signoff-10
+     - 55.0 mW, about 79 mA per rail at 0.7 V
+     - signoff-13
    * - Of that, the ten register file macros (estimate)
-     - 30.2 mW
-     - signoff-10
+     - 30.3 mW
+     - signoff-13
    * - Static drop from the block's bumps to its cells, virus window (estimate)
-     - VDD 1.08% (7.6 mV), VSS 1.11% (7.8 mV)
-     - signoff-10
+     - VDD 1.07% (7.5 mV), VSS 1.12% (7.8 mV)
+     - signoff-13
    * - The same at 1.25 times virus power (estimate)
-     - VDD 1.35%, VSS 1.39%
-     - signoff-10
+     - VDD 1.34%, VSS 1.40%
+     - signoff-13
    * - Worst clock cell or macro, virus window (estimate)
-     - VDD 1.08%, VSS 1.11%, both at macro clock buffers
-     - signoff-10
+     - VDD 1.07%, VSS 1.12%, both at macro clock buffers
+     - signoff-13
 
 The power figure is averaged over the virus window, the steady phase of the
 virus run between the markers that its testbench prints (1,311 to 4,193 ns of
@@ -728,24 +817,24 @@ bumps are:
 
    * - Where
      - Block, release 1.0.1
-     - Block, releases 1.1 to 1.3
-     - Left to the GPU level, releases 1.1 to 1.3
+     - Block, releases 1.1 to 1.4
+     - Left to the GPU level, releases 1.1 to 1.4
    * - every cell, VDD
      - 1.65
-     - 1.35
+     - 1.34 to 1.35
      - 1.65 (11.6 mV)
    * - every cell, VSS
      - 1.92
-     - 1.39
-     - 1.61 (11.3 mV)
+     - 1.39 to 1.40
+     - 1.60 (11.2 mV)
    * - clock buffers, clock gates, macros, VDD
      - 1.65
-     - 1.35
+     - 1.34 to 1.35
      - 0.65 (4.6 mV)
    * - clock buffers, clock gates, macros, VSS
      - 1.92
-     - 1.39
-     - 0.61 (4.3 mV)
+     - 1.39 to 1.40
+     - 0.60 (4.2 mV)
 
 In every release the worst cells are the clock buffers at the clock pins of
 line buffer macros 3 (VDD, at 170.96, 125.55) and 2 (VSS, at 141.32, 125.82),

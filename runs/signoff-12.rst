@@ -1,5 +1,5 @@
 signoff-12: first whole run of release 1.4, failed on a port buffer
-==================================================================
+===================================================================
 
 ``signoff run signoff/vaf.toml -j 8 --record`` on commit ``80f7b7e``: the third
 build of release 1.4's base layout (run record route-06), with the frozen

@@ -1581,9 +1581,9 @@ the core's edge, where the AXI read data registers stand more than 30 um from
 any open row. That gives 24 grid clusters and 4 channel clusters, 28 in all,
 with 1,120 gates and 56 flops, about 1.7% of the 67,208 logic cells of the
 synthesized netlist. A further scan flop on ``pclk`` with its own tie cell
-stands at the mean place of the APB registers, for a fix in that domain. On
-the grid, a cell is at most about 22 um from the nearest cluster in a straight
-line between cell centres, and every logic cell must lie within 25 um.
+stands at the mean place of the APB registers, for a fix in that domain. Every
+logic cell must lie within 25 um of a complete cluster, in a straight line
+between cell centres, and the farthest lay 22.85 um away in route-06.
 
 One cluster can build any of these alone: a condition of up to about a dozen
 two-input terms, a 4-bit equality compare (four XOR or XNOR and three NAND or

@@ -27,3 +27,4 @@ signoff-09,signoff,9.6,782.1,1.8,,0,14735,74994
 route-06,finish,37.9,,8.1,22,0,15038,80759
 signoff-12,signoff,44.4,797.8,6.0,,0,14949,76816
 signoff-13,signoff,43.8,797.2,6.4,,0,14917,76618
+signoff-14,signoff,43.8,797.2,6.4,,0,14917,76618

@@ -8,13 +8,15 @@ launch with their slot. Configuration is over APB4 on its own clock.
 
 ![layout](doc/layout.png)
 
-**Status: release 1.3 is signed off** (commit fe659f2, release run signoff-11, SIGNOFF PASS). Release 1.3
-corrects the strip winding of draws continued after `idx_last` and restores the timing margins that release 1.2's
-counters took, again as a functional ECO on release 1.1's routed layout (section Release 1.3 below). The recorded
-whole run signoff-10 (commit cdbe3bf) ended with SIGNOFF PASS with the new setup and hold goals, and every own
-check passed on its layout. The figures in the table below are signoff-10's unless a row names another run. The
-hand-off views in [views/](views/) and the layout picture are release 1.3's. Building the release needs the
-repository's history back to commit 56a2dd6, from which `make eco-start` rebuilds the ECO's start.
+**Status: release 1.4 is signed off** (commit d5b847e, release run signoff-14, SIGNOFF PASS). Release 1.4 is a
+new base layout of release 1.3's RTL, built by the main flow from synthesis to GDS on the frozen outline, pins and
+power grid, with 1,346 spare cells for fixes in metal alone (section Release 1.4 below). The recorded whole run
+signoff-13 (commit 2f71a90) ended with SIGNOFF PASS, and every own check passed on its layout. The figures in the
+table below are signoff-13's unless a row names another run. The hand-off views in [views/](views/), the layout
+picture and the drop maps are release 1.4's. The build needs no history: a depth-one clone builds and signs it off.
+
+**Release 1.3** (commit fe659f2, release run signoff-11) stays buildable from its commit with the history back to
+commit 56a2dd6 (section Release 1.3).
 
 **Release 1.2** (commit 910b8d3, release run signoff-09) and **release 1.0.1** (commit 05f4fde, run signoff-05)
 stay buildable from their commits.
@@ -44,40 +46,94 @@ that power in brackets.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock, SS 0.63 V 100 C, setup | 943 ps, 30 ps uncertainty, 5% OCV; release 1.3 goal +40 ps | +44.6 ps slack (release 1.1: +45.7, release 1.2: +9.6) | signoff-10 | met |
-| Hold at SS and FF | 8 ps uncertainty; release 1.3 goal +5 ps | +6.6 ps (FF; release 1.1: +5.9, release 1.2: +1.8) | signoff-10 | met |
-| Shift mode, 100 MHz | 10 ns, 4 ns tester budget on every functional port | +778.3 ps setup, +6.6 ps hold | signoff-10 | met |
-| APB 100 MHz, asynchronous crossings | 943 ps max delay | timed, crossings check passes | signoff-10 | met |
-| Port budgets | index 470, AXI 470/510, launch and setup 380, return 425, APB 4 ns, scan 470 ps | in the SDC, sdc check 23 of 23 | signoff-10 | met |
-| `launch_ready` used unregistered (plan, Port budgets) | 380 ps outside | +161.4 ps setup at SS, +9.9 ps hold at FF (own timer session on signoff-06's parasitics); on the ECO layout only sign-off's slack check, which times these paths among all others, was run | signoff-06, signoff-10 | met, exception stated |
-| Core clock skew | 80 ps; own with macro pins 72 ps SS, 45 ps FF from release 1.3 | 27.8 ps (sign-off); own with macro pins: 69.1 ps SS, 42.1 ps FF | signoff-10, check-clock-skew | met |
-| Port registers against the mean arrival | 5% of the period (47.2 ps) | 12.7 ps | signoff-10 | met |
-| SLVT share | at most 35% | 1.7% of the final netlist (own) | check-slvt-final | met |
-| Power, virus window, TT | none (macros 3 mW each) | 54.3 mW, 30.2 mW of it in the ten macros (estimate) | signoff-10 | measured |
-| Static IR drop, VDD | 3% at 1.25 x virus power (2.4% at it) | 1.08% (1.35%) | signoff-10 | met |
-| Static IR drop, VSS | 3% at 1.25 x virus power (2.4% at it) | 1.11% (1.39%) | signoff-10 | met |
-| IR at clock buffers, clock gates, macros | 2% at 1.25 x virus power (1.6% at it) | VDD 1.08% (1.35%), VSS 1.11% (1.39%), both at macro clock buffers (own) | ir_clock_macro on signoff-10 | met |
-| IR within one bump pitch of the monitor | as above | VDD 0.86%, VSS 0.79% (own) | ir_clock_macro on signoff-10 | met |
-| Release 1.1 on: drop at every cell | 2.0% at 1.25 x virus power (1.6% at it), goal in the configuration | 1.11% (1.39%) | signoff-10 | met |
-| Release 1.1 on: drop at clock buffers, clock gates, macros | 1.5% at 1.25 x virus power (1.2% at it, own) | VDD 1.08% (1.35%), VSS 1.11% (1.39%) | ir_clock_macro on signoff-10 | met |
-| Release 1.1 on: floorplan of release 1.0.1 | outline, signal pins, bump pads, monitor openings | equal (own, 1,188 pins, 7 pads), on the ECO layout | check-abstract on signoff-10 | met |
+| Core clock, SS 0.63 V 100 C, setup | 943 ps, 30 ps uncertainty, 5% OCV; goal +40 ps since release 1.3 | +43.8 ps slack (release 1.3: +44.6) | signoff-13 | met |
+| Hold at SS and FF | 8 ps uncertainty; goal +5 ps since release 1.3 | +6.4 ps (FF; release 1.3: +6.6) | signoff-13 | met |
+| Shift mode, 100 MHz | 10 ns, 4 ns tester budget on every functional port | +797.2 ps setup, +6.4 ps hold | signoff-13 | met |
+| APB 100 MHz, asynchronous crossings | 943 ps max delay | timed, crossings check passes | signoff-13 | met |
+| Port budgets | index 470, AXI 470/510, launch and setup 380, return 425, APB 4 ns, scan 470 ps | in the SDC, sdc check 23 of 23 | signoff-13 | met |
+| `launch_ready` used unregistered (plan, Port budgets) | 380 ps outside | +161.4 ps setup at SS, +9.9 ps hold at FF (own timer session on signoff-06's parasitics); on later layouts only sign-off's slack check, which times these paths among all others, was run | signoff-06, signoff-13 | met, exception stated |
+| Core clock skew | 80 ps; own with macro pins 72 ps SS, 45 ps FF from release 1.3 | 25.3 ps (sign-off); own with macro pins: 57.8 ps SS, 37.9 ps FF | signoff-13, check-clock-skew | met |
+| Port registers against the mean arrival | 5% of the period (47.2 ps) | 11.2 ps | signoff-13 | met |
+| SLVT share | at most 35% | 1.3% of the final netlist (own) | check-slvt-final | met |
+| Power, virus window, TT | none (macros 3 mW each) | 55.0 mW, 30.3 mW of it in the ten macros (estimate) | signoff-13 | measured |
+| Static IR drop, VDD | 3% at 1.25 x virus power (2.4% at it) | 1.07% (1.34%) | signoff-13 | met |
+| Static IR drop, VSS | 3% at 1.25 x virus power (2.4% at it) | 1.12% (1.40%) | signoff-13 | met |
+| IR at clock buffers, clock gates, macros | 2% at 1.25 x virus power (1.6% at it) | VDD 1.07% (1.34%), VSS 1.12% (1.40%), both at macro clock buffers (own) | ir_clock_macro on signoff-13 | met |
+| IR within one bump pitch of the monitor | as above | VDD 0.87%, VSS 0.80% (own) | ir_clock_macro on signoff-13 | met |
+| Release 1.1 on: drop at every cell | 2.0% at 1.25 x virus power (1.6% at it), goal in the configuration | 1.12% (1.40%) | signoff-13 | met |
+| Release 1.1 on: drop at clock buffers, clock gates, macros | 1.5% at 1.25 x virus power (1.2% at it, own) | VDD 1.07% (1.34%), VSS 1.12% (1.40%) | ir_clock_macro on signoff-13 | met |
+| Release 1.1 on: floorplan of release 1.0.1 | outline, signal pins, bump pads, monitor openings | equal (own, 1,188 pins, 7 pads); the LEF equals the committed one byte for byte | check-abstract, check-floorplan on signoff-13's layout | met |
 | Miss stream rate | 1 vertex a cycle | 1.0 | bench stream | met |
 | All-hit rate | 1 triangle a cycle | 1.0 | bench hits | met |
 | All-hit latency | 9 cycles | 9 | bench hits | met |
-| Starting utilization | 47% | 47.02% at the floorplan, 54.58% after routing (own) | check-utilization | met |
-| Scan | full scan, 16 chains | every one of the 16 chains (15 on clk, one on pclk) shifts a pattern through, 0 failing, with the 113 new flops on chains 0 to 2 (own) | check-scan-final | met |
+| Starting utilization | 47% | 47.31% of the frozen core at the floorplan, 55.29% after routing (own) | check-utilization | met |
+| Scan | full scan, 16 chains; from release 1.4 the clk chains within 5% of each other, spare flops off them | every one of the 16 chains shifts a pattern through, 0 failing; clk chains 1,031 to 1,032 flops (0.10%); 57 spare flops on no chain (own) | check-scan-final | met |
 | Control outputs after reset | never unknown | 0 unknown edges (own, four-state) | check-control-x | met |
-| Coverage | 90% of lines and branches | 99.84% lines, 99.56% branches | signoff-10 | met |
-| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | signoff-10 | met |
-| Cells | about 50,000 (lock: 100,000) | 67,368 at synthesis, SLOTS 24 (release 1.1: 66,707) | signoff-10 | above the plan |
+| Coverage | 90% of lines and branches | 99.84% lines, 99.56% branches | signoff-13 | met |
+| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | signoff-13 | met |
+| Cells | about 50,000 (lock: 100,000) | 67,368 at synthesis, SLOTS 24; 75,272 in the layout and 1,346 spares | signoff-13 | above the plan |
 
 The IR maps of the virus window are [doc/ir/VDD_drop.png](doc/ir/VDD_drop.png) and
-[doc/ir/VSS_drop.png](doc/ir/VSS_drop.png), drawn by `scripts/ir_clock_macro.py` from signoff-10's voltages.
+[doc/ir/VSS_drop.png](doc/ir/VSS_drop.png), drawn by `scripts/ir_clock_macro.py` from signoff-13's voltages.
 The integration notes for the GPU team are [doc/integration.rst](doc/integration.rst).
 
 Open items:
 - The register files have typical timing and an assumed 3 mW each, so paths through them and the power and drop
   figures are estimates, as the notes of every sign-off run say.
+
+## Release 1.4
+
+Release 1.4 is a new base layout of release 1.3's RTL, built by the main flow from synthesis to GDS with no ECO
+stage, on the frozen outline, signal pins and power grid, and with spare cells for fixes in metal alone. The
+floorplan takes the frozen core (3,954 sites by 468 rows, die 217.836 x 130.680 um) and places every signal pin
+where the committed abstract has it; the floorplan check holds both, and fails on a netlist-derived outline and on
+a moved pin. The build needs no history: release 1.2's index test for the bench cases that must fail is made by
+reversing the parity fix in a script, and the abstract is compared with the committed `views/vaf.lef`. The plan
+(section Spare cells) gives the spares' mix, grid and insertion: 28 clusters of 40 gates, 2 scan flops on `clk`
+and 6 tie cells, 24 on a 30 um grid and 4 at the north ends of the line buffer channels, and one `pclk` flop at the
+APB registers, 1,346 cells in all. `make check-spares` counts them after placement, the tree and routing and
+measures the largest distance from a logic cell to a complete cluster; the hand-off list is
+[views/vaf_spares.csv](views/vaf_spares.csv) and the picture [doc/spares.png](doc/spares.png). The run records are
+[runs/route-06.rst](runs/route-06.rst) (layout, clock tree, extraction comparison),
+[runs/signoff-12.rst](runs/signoff-12.rst) (the first whole run, which failed on a port buffer),
+[runs/signoff-13.rst](runs/signoff-13.rst) (recorded whole run, with releases 1.3 and 1.4 side by side) and
+[runs/signoff-14.rst](runs/signoff-14.rst) (release run).
+
+Release 1.4 is commit d5b847e. Its release run signoff-14 (`make signoff SIGNOFF_FLAGS=--release` from a
+depth-one clone beside the lock folder, with `build/` empty) ended with SIGNOFF PASS: 30 checks passed, none failed,
+nothing is pending, lock compared, rebuilt 8 of 8 and record 21 of 21, and its layout was byte for byte that of the
+recorded run signoff-13. Every own check passed in it, and its view checks were still running when this was written (the LEF check and the abstract comparison
+had passed). The record is [runs/signoff-14.rst](runs/signoff-14.rst).
+
+| Target | Limit | Measured | Run | State |
+|---|---|---|---|---|
+| Sign-off of the base layout | SIGNOFF PASS, no ECO stage, no history | PASS, 29 checks; release run 30 checks, record 21 of 21 | signoff-13 (recorded), signoff-14 (release) | met |
+| `setup_slack_ns`, worst over modes and corners (goal) | at least +0.040 | +0.0438 (release 1.3: +0.0446) | signoff-13 | met |
+| `hold_slack_ns`, worst over modes and corners (goal) | at least +0.005 | +0.0064 (release 1.3: +0.0066) | signoff-13 | met |
+| Own skew with macro pins, SS / FF | at most 72 / 45 ps | 57.8 / 37.9 ps (release 1.3: 69.1 / 42.1) | check-clock-skew on signoff-13's layout | met |
+| Counters' clock against the registers near them, SS / FF | within 10 ps | -1.8 / +1.6 ps (release 1.3: -1.7 / -4.1) | check-clock-skew on signoff-13's layout | met |
+| Drop at every cell, virus power (goal) | at most 1.6% | 1.12% | signoff-13 | met |
+| Drop at clock buffers, clock gates and macros, virus power (own) | at most 1.2% | VDD 1.07%, VSS 1.12% | ir_clock_macro on signoff-13 | met |
+| Die area (locked), abstract against `views/vaf.lef` | equal | 28,467 um2; LEF byte for byte the committed one; 1,188 pins, 7 pads, 2 openings compared | signoff-13, check-abstract | met |
+| Outline and pins held by the floorplan check | 217.836 x 130.680 um, 3,954 sites by 468 rows, pins of the committed abstract | pass; fails on a netlist-derived outline and on `clk` moved one pitch (own) | check-floorplan, check-bad-inputs | met |
+| Scan chains (own) | 16 chains, every one shifts, spare flops off the chains, clk chains within 5% | 0 failing; clk chains 1,031 to 1,032 flops (0.10%); 57 spare flops on no chain | check-scan-final | met |
+| Spare check (own) | about 28 clusters, every type present, at most 25 um from any logic cell | 28 clusters and the pclk flop, 1,346 spares at placement, tree and routing, 22.85 um; fails with a cluster removed and with a tie cell of 17 loads | check-spares, check-bad-inputs | met |
+| Timing models against release 1.3 | listed for integration | outputs 23.4 ps later and input hold 26.8 ps longer on average at SS, the clock tree being 25.6 ps later; largest `setup_data[26]` +89.8 ps, `setup_ready` hold +86.5 ps | compare_models on the committed models | listed |
+
+Closed in release 1.4 from release 1.3's notes:
+- The build needs no history, and `make check-bench-cases` runs in `make signoff` from a depth-one clone.
+- The routed-wire price and the patch shift of release 1.3's ECO no longer apply: the counters and their clock
+  gate are placed and clocked by the main flow, and the repair margins come from the comparison on this layout
+  (setup 37 ps, hold 8 ps; route-06).
+
+Open in release 1.4, or weak:
+- The spare check's largest distance is 22.85 um against 25 um, so the grid has little room where the line
+  buffer row meets the open rows (the worst cell lies west of line buffer macro 0).
+- The extraction comparison covers the router's twenty worst paths of each kind; sign-off's worst hold path
+  can lie outside them (on the third build sign-off read +6.0 ps where the twenty gave +6.3 ps).
+- No metal-only fix has yet been made with the spares, so the largest fix of the plan is reasoned, not built.
+- The boundary counts of the draws run and the models' continuation scripts are as thin as in release 1.3.
+- Power and drop rest on the register files' assumed 3 mW and typical-only views, so they stay estimates.
 
 ## Release 1.3
 
@@ -96,7 +152,8 @@ window at SS and FF, repairs setup and hold to margins taken from a comparison o
 sign-off's, and places the patch off the register file's address decode. The strip fix is two cells at the D pin
 of `strip_odd`, the only point that the equivalence checker finds between the old and new synthesis.
 
-Release 1.3 is commit fe659f2. Its release run signoff-11 (`make signoff SIGNOFF_FLAGS=--release` from a clean
+Release 1.3 is commit fe659f2. Building it needs the repository's history back to commit 56a2dd6, from which its
+`make eco-start` rebuilds the ECO's start. Its release run signoff-11 (`make signoff SIGNOFF_FLAGS=--release` from a clean
 clone beside the lock folder, with `build/` empty) ended with SIGNOFF PASS: 31 checks passed, none failed, nothing
 is pending, lock compared, rebuilt 7 of 7 and record 21 of 21, and its ECO layout was byte for byte that of the
 recorded run signoff-10. Its own checks and view checks are in [runs/signoff-11.rst](runs/signoff-11.rst). The

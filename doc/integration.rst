@@ -63,7 +63,11 @@ timing there.
 Changes in release 1.4
 ======================
 
-Release 1.4 is a new base layout of release 1.3's design. The RTL, ports,
+Release 1.4 is a new base layout of release 1.3's design. It is not yet signed
+off: its SS timing models are up to 3.04 ps optimistic on late arcs at
+``scan_out`` and ``setup_data[20]`` against flat timing, above the 2 ps that the
+project allows (run record signoff-14). Until that is closed, release 1.3's
+views are the ones to integrate. The RTL, ports,
 registers and their functions are release 1.3's. The block went through the
 whole flow again, from synthesis to GDS, on the frozen outline, signal pins
 and power grid, and its layout now holds spare cells, so that a later fix can

@@ -3,8 +3,8 @@ signoff-14: release run of release 1.4
 
 ``make signoff SIGNOFF_FLAGS=--release`` on commit ``d5b847e``, from a depth-one
 clone (``git clone --depth 1``, one commit of history) in the folder beside the
-lock, with ``build/`` an empty folder. It started at 08:11:59 and ended at
-(see below). The build took
+lock, with ``build/`` an empty folder. It started at 08:11:59 and ended after
+2 h 16 min with exit status 2, because a view check failed (below). The build took
 synthesis, the layout, sign-off's extraction, the timing models, the whole
 run, the own checks and the views from the committed files alone.
 
@@ -84,9 +84,23 @@ cells and macros, and the views):
 The bench cases that must fail took release 1.2's index test from the scripted
 reversal of the parity fix, so none of them needed the history.
 
-The view checks (``make check-views``) were still running when this record was
-written: the LEF check and the abstract comparison had passed, and the timing
-models, netlist view, SPEF, SDC and drop map checks had not ended.
+The view checks (``make check-views``) stopped at the timing model check. The
+LEF check and the abstract comparison passed, and so did the TT and FF models.
+Both SS models failed the check's bounds (late arcs at most 2 ps optimistic,
+setup arcs at most 30 ps pessimistic against the open timer's port timing):
+
+::
+
+  check_liberty: build/pnr/views/vaf_func_SS.lib: 1188 ports, 4612 arcs, pessimism in ps: early +0.38 to +6.78, hold +9.20 to +30.57, late -3.04 to +3.55, setup +7.94 to +39.62; 2415 sign-off port slacks within 0.001 ps
+    25 arcs lie outside 2.0 ps optimistic to 30.0 ps pessimistic, such as late rise scan_out[14] clk -3.04 ps, late rise scan_out[5] clk -3.03 ps, late rise setup_data[20] clk -2.78 ps, setup rise idx_mask[2] clk +38.72 ps, setup rise idx_mask[1] clk +39.62 ps
+  check_liberty: FAIL: 1 problems in build/pnr/views/vaf_func_SS.lib
+  check_liberty: FAIL: 1 problems in build/pnr/views/vaf_shift_SS.lib
+
+Because ``check-liberty`` failed, ``make`` did not run the netlist view, SPEF,
+SDC and drop map checks of this run. The cause was not examined: release 1.3's
+models were within 1.59 ps, and the new tree's latency is 25.6 ps later at SS.
+Release 1.4 is therefore not signed off by this run, although the sign-off
+command passed.
 
 ``make check-bad-inputs`` is not part of ``make signoff``. It ran in the main
 checkout on the same layout (the same DEF), and all 17 faulty-input cases

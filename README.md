@@ -8,15 +8,16 @@ launch with their slot. Configuration is over APB4 on its own clock.
 
 ![layout](doc/layout.png)
 
-**Status: release 1.4 is signed off** (commit d5b847e, release run signoff-14, SIGNOFF PASS). Release 1.4 is a
-new base layout of release 1.3's RTL, built by the main flow from synthesis to GDS on the frozen outline, pins and
-power grid, with 1,346 spare cells for fixes in metal alone (section Release 1.4 below). The recorded whole run
-signoff-13 (commit 2f71a90) ended with SIGNOFF PASS, and every own check passed on its layout. The figures in the
-table below are signoff-13's unless a row names another run. The hand-off views in [views/](views/), the layout
-picture and the drop maps are release 1.4's. The build needs no history: a depth-one clone builds and signs it off.
+**Status: release 1.3 stays the signed-off release** (commit fe659f2, release run signoff-11). Release 1.4, a new
+base layout of release 1.3's RTL built by the main flow on the frozen outline, pins and grid with 1,346 spare cells
+(section Release 1.4 below), passed the sign-off command twice: the recorded run signoff-13 (commit 2f71a90) and the
+release run signoff-14 (commit d5b847e, depth-one clone, SIGNOFF PASS, record 21 of 21). Every own check passed, but
+the release run's view checks failed on the SS timing models (late arcs up to 3.04 ps optimistic against a 2 ps
+bound, setup arcs up to 39.6 ps pessimistic against 30 ps), so release 1.4 is not yet signed off. The figures in the
+table below are signoff-13's unless a row names another run, and the hand-off views in [views/](views/), the layout
+picture and the drop maps are release 1.4's. The build needs no history.
 
-**Release 1.3** (commit fe659f2, release run signoff-11) stays buildable from its commit with the history back to
-commit 56a2dd6 (section Release 1.3).
+Release 1.3 stays buildable from its commit with the history back to commit 56a2dd6 (section Release 1.3).
 
 **Release 1.2** (commit 910b8d3, release run signoff-09) and **release 1.0.1** (commit 05f4fde, run signoff-05)
 stay buildable from their commits.
@@ -102,12 +103,16 @@ measures the largest distance from a logic cell to a complete cluster; the hand-
 Release 1.4 is commit d5b847e. Its release run signoff-14 (`make signoff SIGNOFF_FLAGS=--release` from a
 depth-one clone beside the lock folder, with `build/` empty) ended with SIGNOFF PASS: 30 checks passed, none failed,
 nothing is pending, lock compared, rebuilt 8 of 8 and record 21 of 21, and its layout was byte for byte that of the
-recorded run signoff-13. Every own check passed in it, and its view checks were still running when this was written (the LEF check and the abstract comparison
-had passed). The record is [runs/signoff-14.rst](runs/signoff-14.rst).
+recorded run signoff-13. Every own check passed in it. Its view checks failed: the LEF check, the
+abstract comparison and the TT and FF timing models passed, but both SS models broke the Liberty check's bounds
+(late arcs up to 3.04 ps optimistic at `scan_out` and `setup_data[20]`, bound 2 ps; setup arcs up to 39.6 ps
+pessimistic at `idx_mask`, bound 30 ps), so `make` exited 2 after 2 h 16 min and did not run the netlist view,
+SPEF, SDC and drop map checks. The record is [runs/signoff-14.rst](runs/signoff-14.rst).
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
 | Sign-off of the base layout | SIGNOFF PASS, no ECO stage, no history | PASS, 29 checks; release run 30 checks, record 21 of 21 | signoff-13 (recorded), signoff-14 (release) | met |
+| View checks of the release run | every one passes | LEF and abstract pass; SS timing models fail (late -3.04 ps, setup +39.6 ps); netlist view, SPEF, SDC and drop maps not run | check-views in signoff-14 | open |
 | `setup_slack_ns`, worst over modes and corners (goal) | at least +0.040 | +0.0438 (release 1.3: +0.0446) | signoff-13 | met |
 | `hold_slack_ns`, worst over modes and corners (goal) | at least +0.005 | +0.0064 (release 1.3: +0.0066) | signoff-13 | met |
 | Own skew with macro pins, SS / FF | at most 72 / 45 ps | 57.8 / 37.9 ps (release 1.3: 69.1 / 42.1) | check-clock-skew on signoff-13's layout | met |
@@ -127,6 +132,8 @@ Closed in release 1.4 from release 1.3's notes:
   (setup 37 ps, hold 8 ps; route-06).
 
 Open in release 1.4, or weak:
+- The SS timing models fail the Liberty check (above); the cause was not examined, so release 1.4 is not signed
+  off and the netlist view, SPEF, SDC and drop map checks have not run on it.
 - The spare check's largest distance is 22.85 um against 25 um, so the grid has little room where the line
   buffer row meets the open rows (the worst cell lies west of line buffer macro 0).
 - The extraction comparison covers the router's twenty worst paths of each kind; sign-off's worst hold path

@@ -24,6 +24,19 @@ set file [open $reports/6_final_drc.rpt]
 set faults [regexp -all {violation type} [read $file]]
 close $file
 
+# the port buffers, locked beside their pins since placement, are placed cells again
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  foreach iterm [[$bterm getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+      $inst setPlacementStatus PLACED
+      incr port_buffers
+    }
+  }
+}
+puts "port buffers unlocked: $port_buffers"
+
 # final database, DEF and netlist, written before extraction, which may drop the
 # router's patches from the session
 write_db $::env(PNR_DIR)/final.odb

@@ -44,6 +44,21 @@ repair_design
 detailed_placement
 check_placement
 
+# each port's buffer stays where placement put it, beside its pin: the tree stage's repair
+# moved output buffers up to 17 um inland (route-06), and the timing models leave the wire
+# from an output's buffer to its pin out of the clock-to-output arc. Repair may still size
+# them; the final stage sets them PLACED again
+set port_buffers 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  set cells [$net getITerms]
+  if {[llength $cells] == 1 && [string match BUF* [[[[lindex $cells 0] getInst] getMaster] getName]]} {
+    [[lindex $cells 0] getInst] setPlacementStatus LOCKED
+    incr port_buffers
+  }
+}
+puts "port buffers locked beside their pins: $port_buffers"
+
 # new cells join the supplies, and the run stops on an open supply or an untimed endpoint
 global_connect
 foreach net {VDD VSS} {

@@ -72,6 +72,7 @@ proc step {text} {
 # the worst late path to one port under the model's conditions, for setting beside the model writer's
 if {$::env(PORT_STEP) eq "probe"} {
   source $::env(PORT_CONSTRAINTS)
+  unset_timing_derate
   set_propagated_clock [all_clocks]
   source flow/path_probe.tcl
   exit
@@ -198,8 +199,12 @@ if {$::env(PORT_STEP) eq "signoff"} {
   exit
 }
 
-# the model's conditions: the constraints that sign-off read, without drivers, derates,
-# uncertainty, port delays and exceptions with -to or -through, which the model leaves out
+# the model's conditions: the constraints that sign-off read, without drivers, uncertainty,
+# port delays and exceptions with -to or -through, which the model leaves out. The mode's
+# derates stay for the inputs' setup and hold: the writer times those arcs with them (views-04:
+# the SS model's setup of idx_mask[1] is 81.11 ps, the writer's own path 81.107 ps with the
+# derates and 58.68 ps without). Its clock-to-output arcs carry none, so the derates are
+# taken off before the outputs are timed
 set written [open $::env(PORT_CONSTRAINTS)]
 set kept [open $::env(PORT_OUT).sdc w]
 set statement {}
@@ -209,7 +214,7 @@ while {[gets $written line] >= 0} {
     continue
   }
   set command [lindex [split [string trim $statement]] 0]
-  set left_out [expr {$command in {set_driving_cell set_timing_derate set_clock_uncertainty set_input_delay set_output_delay}}]
+  set left_out [expr {$command in {set_driving_cell set_clock_uncertainty set_input_delay set_output_delay}}]
   if {$command in {set_max_delay set_min_delay set_false_path set_multicycle_path} &&
       [regexp -- {-(rise_|fall_)?(to|through)\s} $statement]} {
     set left_out 1
@@ -285,7 +290,8 @@ foreach name $names {
 }
 unset_input_delay -clock [lindex $names end] $data_inputs
 
-# outputs from the registers of each clock in turn
+# outputs from the registers of each clock in turn, without the derates
+unset_timing_derate
 foreach name $names {
   set period [get_property [get_clocks $name] period]
   set others [lsearch -all -inline -not -exact $names $name]

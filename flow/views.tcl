@@ -246,6 +246,8 @@ if {$step eq "constraints"} {
 # the worst late path to one port in the session that writes the timing models
 if {$step eq "probe"} {
   read_sdc $::env(PROBE_SDC)
+  # the probe times an output, whose arcs the writer writes without the derates
+  unset_timing_derate
   read_spef $views/vaf_$corner.spef
   if {[info exists ::env(VIEW_HELD)]} {
     held_slews $::env(VIEW_HELD)

@@ -2,9 +2,11 @@
 """A timing model of the block against the open timer's timing of its ports on the signed-off layout.
 
 The timer's session (flow/port_timing.tcl) first times sign-off's port paths under sign-off's own conditions,
-which must give sign-off's slacks, and then each port under the model's conditions: no input driver, derate or
-uncertainty, each port delay zero against one clock. Each edge of the data is compared, setup and hold at zero
-clock and data slew, clock-to-output at zero clock slew and the constraints' output load.
+which must give sign-off's slacks, and then each port under the model's conditions: no input driver or
+uncertainty, each port delay zero against one clock, the mode's derates on the inputs' setup and hold (the
+model writer puts them into those arcs) and none on the outputs (its clock-to-output arcs carry none). Each
+edge of the data is compared, setup and hold at zero clock and data slew, clock-to-output at zero clock slew
+and the constraints' output load.
 """
 
 import argparse
@@ -14,10 +16,11 @@ import sys
 TOKEN = re.compile(r'/\*.*?\*/|"(?:\\.|[^"\\])*"|\\\n|[{}();:,]|[^\s{}();:,"]+', re.S)
 
 # how far the model may lie from the timer's figure, in ps: a model may be pessimistic by the spread that the
-# router's timer puts between early and late wires (sign-off's timer has none), and optimistic only by the
-# linear interpolation of its tables and the block's own wire to an output pin, which the model's table leaves
-# out. The model writer's session is given the late slews that held inputs set in sign-off's timer (the held
-# step of flow/port_timing.tcl), without which the shift model at SS was 3.7 ps optimistic on apb_ready
+# router's timer puts between early and late wires and pin loads (sign-off's timer has none; 18.3 ps on setup
+# at SS in views-04), and optimistic only by the linear interpolation of its tables and the block's own wire to
+# an output pin, which the model's table leaves out (port buffers therefore stay beside their pins). The model
+# writer's session is given the late slews that held inputs set in sign-off's timer (the held step of
+# flow/port_timing.tcl), without which the shift model at SS was 3.7 ps optimistic on apb_ready
 OPTIMISTIC_PS = 2.0
 PESSIMISTIC_PS = 30.0
 # the session against sign-off's own slacks, which are printed to 1 fs

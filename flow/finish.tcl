@@ -24,7 +24,7 @@ set file [open $reports/6_final_drc.rpt]
 set faults [regexp -all {violation type} [read $file]]
 close $file
 
-# the port buffers, locked beside their pins since placement, are placed cells again
+# the output buffers, locked beside their pins since placement, are placed cells again
 set port_buffers 0
 foreach bterm [$block getBTerms] {
   foreach iterm [[$bterm getNet] getITerms] {
@@ -35,7 +35,7 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
-puts "port buffers unlocked: $port_buffers"
+puts "output buffers unlocked: $port_buffers"
 
 # final database, DEF and netlist, written before extraction, which may drop the
 # router's patches from the session

@@ -44,12 +44,17 @@ repair_design
 detailed_placement
 check_placement
 
-# each port's buffer stays where placement put it, beside its pin: the tree stage's repair
-# moved output buffers up to 17 um inland (route-06), and the timing models leave the wire
-# from an output's buffer to its pin out of the clock-to-output arc. Repair may still size
-# them; the final stage sets them PLACED again
+# each output's buffer stays where placement put it, beside its pin: the tree stage's repair
+# moved output buffers up to 17 um inland (route-06), and the timing models leave the wire from
+# an output's buffer to its pin out of the clock-to-output arc. A locked cell is neither moved
+# nor sized by repair. Input buffers stay free, so that hold repair may still turn them into
+# delay cells (locking them too kept 478 SLVT buffers at the inputs in route-07); the final
+# stage sets the output buffers PLACED again
 set port_buffers 0
 foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT"} {
+    continue
+  }
   set net [$bterm getNet]
   set cells [$net getITerms]
   if {[llength $cells] == 1 && [string match BUF* [[[[lindex $cells 0] getInst] getMaster] getName]]} {
@@ -57,7 +62,7 @@ foreach bterm [[ord::get_db_block] getBTerms] {
     incr port_buffers
   }
 }
-puts "port buffers locked beside their pins: $port_buffers"
+puts "output buffers locked beside their pins: $port_buffers"
 
 # new cells join the supplies, and the run stops on an open supply or an untimed endpoint
 global_connect

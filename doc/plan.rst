@@ -1380,7 +1380,13 @@ The hand-off views are GDS, LEF, a Liberty timing model, the routed netlist,
 SPEF and SDC, IR maps with the virus activity behind them, and from release
 1.4 the spare list. The
 fakeregfile macros have only a typical timing view, so paths through them
-carry the larger derate and their figures are estimates.
+carry the larger derate and their figures are estimates. The timing models'
+setup and hold arcs carry the block's derates and their clock-to-output arcs
+none, and they leave out the wire from an output's buffer to its pin, so each
+output's buffer is locked beside its pin from placement on (from release 1.4).
+The own Liberty check compares each arc with the open timer's, with the
+derates on the inputs' checks, and allows 2 ps optimistic and 30 ps
+pessimistic.
 
 Pipeline statistics
 ===================

@@ -96,33 +96,45 @@ pin (5.64 ps derated, 5.37 ps without, on ``scan_out[14]``) is the block's own
 wire that the model's clock-to-output table leaves out, which the 2 ps bound
 allows for only where the buffer stands beside its pin.
 
-Placement now locks each port's buffer after legalization, so that later
-repair may size it but not move it, and the final stage sets the 1,180 buffers
-PLACED again before it writes the database and DEF. That is route-07.
+Placement now locks each output's buffer after legalization, so that later
+repair neither moves nor sizes it, and the final stage sets the 700 buffers
+PLACED again before it writes the database and DEF. A first build locked the
+input buffers too, which kept them from becoming hold delay cells; route-07
+locks the outputs alone (run record route-07).
+
+Result on the first build
+-------------------------
+
+``make -j5 views-models`` and ``make -j5 check-liberty``, both with
+``SIGNOFF_DIR=build/signoff/parasitics`` (sign-off's extraction of the build),
+rebuilt the five models of route-07's first build (every port buffer locked)
+and checked them with the new reference. All five passed: SS late arcs
+-0.94 to +4.23 ps, setup -0.05 to +19.40 ps, hold -0.16 to +12.09 ps; FF late
+arcs -0.39 to +2.10 ps. That build was not kept (run record route-07).
 
 Result on route-07
 ------------------
 
-``make -j5 views-models`` and ``make -j5 check-liberty``, both with
-``SIGNOFF_DIR=build/signoff/parasitics`` (sign-off's extraction of route-07),
-rebuilt the five models and checked them with the new reference:
+The same two make calls on route-07 (output buffers locked, input buffers
+free), with sign-off's extraction of it (``signoff run --only parasitics``,
+PASS 3 of 3, 626 s):
 
 ::
 
-  check_liberty: build/pnr/views/vaf_func_SS.lib: 1188 ports, 4612 arcs, pessimism in ps: early +0.25 to +6.54,
-    hold -0.16 to +12.09, late -0.94 to +4.23, setup -0.05 to +19.40; 2423 sign-off port slacks within 0.001 ps
-  check_liberty: build/pnr/views/vaf_func_TT.lib: ... early +0.15 to +3.15, hold -0.06 to +9.08, late -0.47 to +2.81,
-    setup -0.12 to +9.74; 2743 sign-off port slacks within 0.001 ps
-  check_liberty: build/pnr/views/vaf_func_FF.lib: ... early +0.12 to +1.10, hold -0.02 to +7.42, late -0.39 to +2.10,
-    setup -0.07 to +6.79; 2743 sign-off port slacks within 0.001 ps
-  check_liberty: build/pnr/views/vaf_shift_SS.lib: ... early +0.25 to +7.27, hold -0.16 to +12.09, late -0.94 to +4.23,
-    setup -0.05 to +19.40; 2743 sign-off port slacks within 0.001 ps
-  check_liberty: build/pnr/views/vaf_shift_FF.lib: ... early +0.12 to +3.77, hold -0.02 to +7.42, late -0.39 to +2.09,
-    setup -0.09 to +6.79; 2740 sign-off port slacks within 0.001 ps
+  check_liberty: build/pnr/views/vaf_func_SS.lib: 1188 ports, 4612 arcs, pessimism in ps: early +0.19 to +6.34,
+    hold -0.10 to +14.28, late -0.86 to +3.57, setup -0.10 to +17.04; 2378 sign-off port slacks within 0.001 ps
+  check_liberty: build/pnr/views/vaf_func_TT.lib: ... early +0.15 to +4.55, hold -0.05 to +10.67, late -0.59 to +2.88,
+    setup -0.13 to +11.34; 2709 sign-off port slacks within 0.001 ps
+  check_liberty: build/pnr/views/vaf_func_FF.lib: ... early +0.10 to +3.30, hold -0.07 to +8.61, late -0.43 to +2.16,
+    setup -0.09 to +8.17; 2707 sign-off port slacks within 0.001 ps
+  check_liberty: build/pnr/views/vaf_shift_SS.lib: ... early +0.19 to +7.09, hold -0.41 to +14.28, late -0.86 to +4.34,
+    setup -0.10 to +17.04; 2707 sign-off port slacks within 0.001 ps
+  check_liberty: build/pnr/views/vaf_shift_FF.lib: ... early +0.10 to +3.79, hold -0.07 to +8.61, late -0.43 to +2.16,
+    setup -0.09 to +8.17; 2704 sign-off port slacks within 0.001 ps
   (each followed by check_liberty: PASS)
 
-No late arc is now more than 0.94 ps optimistic (release 1.3's models: 1.59 ps),
-and setup and hold lie within 0.16 ps optimistic and 19.4 ps pessimistic of the
-derated timing. The models, the LEF (byte-identical to the committed one) and
-the spare list (the spares' places moved by up to a few sites in the new
-legalization) are committed from this build.
+No late arc is more than 0.86 ps optimistic (release 1.3's models: 1.59 ps),
+and setup and hold lie within 0.41 ps optimistic and 17.1 ps pessimistic of the
+derated timing. The five models and the spare list (the spares' places moved by
+a few sites in the new legalization) are committed from this build; the LEF
+came out byte-identical to the committed one.

@@ -396,7 +396,7 @@ table (synth-01, place-01, place-03, signoff-01).
      - the floorplan check in continuous integration, which fails on a
        netlist-derived outline (case ``floorplan_outline`` of ``make
        check-bad-inputs``); sign-off's die area check and the abstract check
-       in signoff-13 and signoff-14
+       in signoff-13 to signoff-16
    * - 37
      - Spare scan flops inserted before the stitch join chains, and with scan
        enable low each takes its tied data in every capture, so every bit
@@ -410,7 +410,7 @@ table (synth-01, place-01, place-03, signoff-01).
        leave the prefix out, each with the reason.
      - ``make check-scan-placed`` and ``check-scan-final`` (16 chains shift,
        57 spare flops off the chains, ``clk`` chains of 1,031 to 1,032
-       flops); the tree stage's log, route-06
+       flops); the tree stage's log, route-06 and route-07
    * - 38
      - Marking every spare as untouchable stops the tree builder at the first
        spare flop, whose clock pin it must reconnect.
@@ -418,8 +418,8 @@ table (synth-01, place-01, place-03, signoff-01).
      - Only spare gates, tie cells and tie nets are marked. Spare flops stay
        unmarked, and the spare check counts every spare after placement, the
        tree and routing.
-     - ``make check-spares`` on route-06 (1,346 spares at each stage, 57 spare
-       flops on tree nets)
+     - ``make check-spares`` on route-06 and route-07 (1,346 spares at each
+       stage, 57 spare flops on tree nets)
    * - 39
      - A regular 30 um grid outside the macro halos puts no cluster in the
        four channels between the line buffer pairs, where AXI read data
@@ -430,7 +430,8 @@ table (synth-01, place-01, place-03, signoff-01).
      - One cluster at the north end of each channel, 28 clusters in all, and
        the distance is a straight line between cell centres.
      - ``make check-spares`` on the placed and routed layout (largest distance
-       22.85 um on route-06), which fails with channel cluster c25 removed
+       22.85 um on route-06, 22.75 um on route-07), which fails with channel
+       cluster c25 removed
        (case ``spares_cluster``)
    * - 40
      - ``make signoff`` ran the bench cases that must fail, which took release
@@ -441,7 +442,7 @@ table (synth-01, place-01, place-03, signoff-01).
      - Release 1.2's index test is made by reversing the parity fix in a
        script (case ``strip_odd_kept_at_last``), and the abstract is compared
        with the committed ``views/vaf.lef``, which equals release 1.0.1's.
-     - the release run signoff-14 from a depth-one clone
+     - the release runs signoff-14 and signoff-16 from depth-one clones
    * - 41
      - Spare flops on ``clk`` alone leave a fix in the ``pclk`` domain (about
        90 flops) with no register.

@@ -97,10 +97,13 @@ setup arcs at most 30 ps pessimistic against the open timer's port timing):
   check_liberty: FAIL: 1 problems in build/pnr/views/vaf_shift_SS.lib
 
 Because ``check-liberty`` failed, ``make`` did not run the netlist view, SPEF,
-SDC and drop map checks of this run. The cause was not examined: release 1.3's
-models were within 1.59 ps, and the new tree's latency is 25.6 ps later at SS.
-Release 1.4 is therefore not signed off by this run, although the sign-off
-command passed.
+SDC and drop map checks of this run. The cause was not examined before this
+record was written: release 1.3's models were within 1.59 ps, and the new
+tree's latency is 25.6 ps later at SS. Release 1.4 is therefore not signed off
+by this run, although the sign-off command passed. Run views-04 later found two
+causes, the check's reference without the derates that the model writer puts
+into setup and hold arcs, and output buffers that the tree stage's repair had
+moved away from their pins; route-07 is the layout built after that.
 
 ``make check-bad-inputs`` is not part of ``make signoff``. It ran in the main
 checkout on the same layout (the same DEF), and all 17 faulty-input cases

@@ -13,7 +13,7 @@ in the vaf interface specification. This document gives what the GPU level
 needs to place, connect, time, test and power the copies.
 
 Figures from layout and sign-off name the sign-off run that made them (run
-record signoff-13, release 1.4; release 1.3's came from signoff-10, release
+record signoff-15, release 1.4; release 1.3's came from signoff-10, release
 1.2's from signoff-08 and release 1.1's from signoff-06). Figures marked (estimate) rest on the
 register file macros, whose timing view is typical-only and whose power is an
 assumed 3 mW each.
@@ -50,28 +50,31 @@ Hand-off views
        macros are empty cells in it, because the kit has no layout for them.
 
 The Liberty models hold no driver on the inputs, because the GPU brings its
-own. The ``shift`` mode can also be timed flat from the routed netlist, its SPEF
-and the ``shift`` SDC. Each model was checked port by port against the open
-timer that reproduces sign-off's port slacks on the routed layout (``make
-check-views`` on the layout of signoff-10): no late arc lies more than 1.59 ps
-below flat timing, every early arc is 0.20 to 8.59 ps earlier than flat timing,
-and setup and hold checks are 3 to 28 ps pessimistic. The models take the slews that
-sign-off's timer gives gates with an input that the mode holds constant (in the
-``shift`` mode, the last gate before ``apb_ready``), so they agree with flat
-timing there.
+own. Their setup and hold arcs carry the block's on-chip variation derates on
+its own paths (5% on cells and wires, 10% on the register file macros), and
+their clock-to-output and clock tree arcs carry none, so the GPU level applies
+its own derates to those, as to any cell. The ``shift`` mode can also be timed
+flat from the routed netlist, its SPEF and the ``shift`` SDC. Each model was
+checked port by port against the open timer that reproduces sign-off's port
+slacks on the routed layout, with the derates on the inputs' checks and none
+on the outputs (``make check-views``; figures from run views-04 on release
+1.4's layout): no late arc lies more than 0.86 ps below flat timing, every
+early arc is 0.10 to 7.09 ps earlier than flat timing, and setup and hold
+checks lie within 0.41 ps optimistic and 17.1 ps pessimistic of it. The
+models take the slews that sign-off's timer gives gates with an input that the
+mode holds constant (in the ``shift`` mode, the last gate before
+``apb_ready``), so they agree with flat timing there. Each output's buffer
+stands within 5.73 um of its pin, since the models leave that wire out of the
+clock-to-output arc.
 
 Changes in release 1.4
 ======================
 
-Release 1.4 is a new base layout of release 1.3's design. It is not yet signed
-off: its SS timing models are up to 3.04 ps optimistic on late arcs at
-``scan_out`` and ``setup_data[20]`` against flat timing, above the 2 ps that the
-project allows (run record signoff-14). Until that is closed, release 1.3's
-views are the ones to integrate. The RTL, ports,
-registers and their functions are release 1.3's. The block went through the
-whole flow again, from synthesis to GDS, on the frozen outline, signal pins
-and power grid, and its layout now holds spare cells, so that a later fix can
-be made in metal alone.
+Release 1.4 is a new base layout of release 1.3's design, signed off by the
+release run signoff-16 (commit c1a1407). The RTL, ports, registers and their
+functions are release 1.3's. The block went through the whole flow again, from
+synthesis to GDS, on the frozen outline, signal pins and power grid, and its
+layout now holds spare cells, so that a later fix can be made in metal alone.
 
 For integration
 ---------------
@@ -81,18 +84,24 @@ For integration
   bump sites, monitor keep-out and its opening are where they were, and the
   GPU's floorplan, grid and bumps need no change.
 - The clock tree was built anew. Its mean latency from ``clk`` to the
-  registers is now 237.6 ps at SS against 212.0 ps in release 1.3, so
-  outputs come on average about 23 ps later at SS and input hold needs about
-  27 ps more (table below). The largest changes are at ``setup_data[26]``,
-  whose output is 89.8 ps later at SS (456.3 ps), and at ``setup_ready``, whose
-  hold is 86.5 ps longer (164.8 ps), because the counters' event register is
-  now placed near that port. Every port meets its budget in sign-off
-  (signoff-13), and the GPU level must time the copies with the new models.
+  registers is now 237.0 ps at SS against 212.0 ps in release 1.3, so input
+  hold needs about 27 ps more on average at SS (table below). Outputs come on
+  average about 8 ps later at SS: the later tree is partly made up by the
+  output buffers, which now stand beside their pins and keep the BUFx3 (676
+  SLVT, 24 LVT BUFx2) that placement gave them. The largest changes are at
+  ``setup_data[26]``, whose output is 74.7 ps later at SS (441.2 ps), and at
+  ``setup_ready``, whose hold is 76.2 ps longer (154.5 ps), because the
+  counters' event register is now placed near that port. Every port meets its
+  budget in sign-off (signoff-15), and the GPU level must time the copies with
+  the new models.
+- The timing models' setup and hold arcs carry the block's derates and their
+  clock-to-output arcs none, as in every release; release 1.4's Liberty check
+  is the first to compare them that way (run views-04).
 - Every cell was placed anew, so test patterns must be generated again from the
   new routed netlist. The 15 ``clk`` chains now hold 1,031 or 1,032 flops and
   load in 10.32 us (Scan).
-- Setup slack at SS is +43.8 ps and hold at FF +6.4 ps (Timing). Power in
-  the virus window is 55.0 mW and the drop is VDD 1.07% and VSS 1.12%
+- Setup slack at SS is +52.4 ps and hold at FF +6.4 ps (Timing). Power in
+  the virus window is 55.0 mW and the drop is VDD 1.08% and VSS 1.12%
   (Power).
 
 .. list-table:: Largest changes of the timing models from release 1.3 (ps)
@@ -105,33 +114,34 @@ For integration
      - Hold longer
      - Setup shorter
    * - ``func`` SS
-     - +89.8 ``setup_data[26]``, mean +23.4
-     - +93.0 ``setup_data[26]``, mean +23.2
-     - +86.5 ``setup_ready``, mean +26.8
-     - -81.0 ``rst_n``, mean -21.8
+     - +74.7 ``setup_data[26]``, mean +8.3
+     - +77.5 ``setup_data[26]``, mean +8.0
+     - +76.2 ``setup_ready``, mean +27.5
+     - -70.2 ``scan_in[15]``, mean -22.6
    * - ``func`` TT
-     - +60.7 ``setup_data[26]``, mean +18.0
-     - +62.0 ``setup_data[26]``, mean +17.9
-     - +64.7 ``setup_ready``, mean +21.5
-     - -54.7 ``rst_n``, mean -17.6
+     - +53.1 ``setup_data[26]``, mean +8.2
+     - +54.1 ``setup_data[26]``, mean +8.2
+     - +58.1 ``setup_ready``, mean +21.8
+     - -50.8 ``scan_in[15]``, mean -18.1
    * - ``func`` FF
-     - +43.6 ``setup_data[26]``, mean +14.3
-     - +44.3 ``setup_data[26]``, mean +14.7
-     - +55.6 ``setup_ready``, mean +19.0
-     - -39.5 ``rst_n``, mean -15.3
+     - +38.9 ``setup_data[26]``, mean +7.7
+     - +39.5 ``setup_data[26]``, mean +8.0
+     - +51.5 ``setup_ready``, mean +19.1
+     - -41.1 ``scan_in[15]``, mean -15.5
    * - ``shift`` SS
-     - +89.8 ``setup_data[26]``, mean +23.4
-     - +93.0 ``setup_data[26]``, mean +23.1
-     - +86.0 ``setup_ready``, mean +26.8
-     - -64.4 ``idx_valid``, mean -21.6
+     - +74.7 ``setup_data[26]``, mean +8.2
+     - +77.5 ``setup_data[26]``, mean +7.9
+     - +75.5 ``setup_ready``, mean +27.5
+     - -70.2 ``scan_in[15]``, mean -22.5
    * - ``shift`` FF
-     - +43.6 ``setup_data[26]``, mean +14.3
-     - +44.3 ``setup_data[26]``, mean +14.6
-     - +55.3 ``setup_ready``, mean +19.0
-     - -35.6 ``apb_addr[8]``, mean -15.2
+     - +38.9 ``setup_data[26]``, mean +7.7
+     - +39.5 ``setup_data[26]``, mean +8.0
+     - +51.2 ``setup_ready``, mean +19.1
+     - -41.1 ``scan_in[15]``, mean -15.4
 
 ``scripts/compare_models.py`` gives these from the committed models of both
-releases (release 1.3's from commit fe659f2), at zero slew and 10 fF. Every
+releases (release 1.3's from commit fe659f2), at zero slew and 10 fF; the
+largest change in each column is read from its full list (``--top``). Every
 arc of release 1.3's models is still there.
 
 Spare cells
@@ -145,7 +155,7 @@ NAND and NOR, AND-OR, OR-AND, XOR, XNOR and two hold delay cells) and two
 scan flops on ``clk``, with their inputs tied low through tie cells of the
 cluster and their outputs open. The spare flops are clocked by the tree and
 stay off the scan chains. Every logic cell lies within 25 um of a cluster
-(22.85 um at most). ``views/vaf_spares.csv`` lists every spare cell with
+(22.75 um at most). ``views/vaf_spares.csv`` lists every spare cell with
 its place and cluster, and ``doc/spares.png`` shows them.
 
 A later release that uses spares changes only the wiring layers of the block,
@@ -486,11 +496,11 @@ Uncertainty is 30 ps for setup and 8 ps for hold on both clocks, with a 5%
 on-chip variation derate on cells and wires and 10% on the register file
 macros.
 
-The block's clock tree is balanced inside the block. In signoff-13 its mean
-latency from the ``clk`` pin to the registers was 237.6 ps at SS, 176.8 ps at
-TT and 143.2 ps at FF, and 138.4 ps, 102.9 ps and 82.7 ps from ``pclk``. The
-skew of ``clk`` at the registers was 25.3 ps, and the port registers lay
-within 11.2 ps of the mean.
+The block's clock tree is balanced inside the block. In signoff-15 its mean
+latency from the ``clk`` pin to the registers was 237.0 ps at SS, 176.1 ps at
+TT and 142.5 ps at FF, and 138.3 ps, 102.8 ps and 82.5 ps from ``pclk``. The
+skew of ``clk`` at the registers was 27.1 ps, and the port registers lay
+within 12.5 ps of the mean.
 
 Resets
 ======
@@ -662,22 +672,22 @@ their output registers in the cycle they arrive. ``launch_ready`` goes
 furthest, through the converter's three stages. No output depends on an input
 in the same cycle.
 
-.. list-table:: Block figures, signoff-13
+.. list-table:: Block figures, signoff-15
    :header-rows: 1
    :widths: 60 40
 
    * - Figure
      - Value
    * - Worst setup slack, ``func``, SS
-     - +43.8 ps, into the converter's launch register
+     - +52.4 ps, into the converter's launch register
    * - Worst hold slack, ``func``, FF
      - +6.4 ps, at a line buffer macro's write data
    * - ``clk`` skew at the registers
-     - 25.3 ps
+     - 27.1 ps
    * - Port registers, farthest from the mean arrival
-     - 11.2 ps
+     - 12.5 ps
    * - Clock slew at the registers, TT
-     - 33.8 ps
+     - 32.3 ps
 
 Scan
 ====
@@ -686,7 +696,7 @@ Every flop is on one of 16 scan chains. Chains 0 to 14 shift on ``clk`` and
 chain 15 on ``pclk``. Each chain's ``scan_in`` and ``scan_out`` pins lie side by
 side on the south edge, the ``clk`` chains from west to east in the order of
 the strips they run through and chain 15 at the west end. The chain lengths
-below are those of release 1.4's layout (signoff-13), whose placement stage
+below are those of release 1.4's layout (signoff-15), whose placement stage
 stitched every flop anew. The 57 spare flops are on no chain.
 
 .. list-table:: Chains
@@ -790,19 +800,19 @@ lie at x 126.418 to 141.418 and 132.418 to 135.418, under the site at x 133.92.
      - Run
    * - Power in the virus window, TT (estimate)
      - 55.0 mW, about 79 mA per rail at 0.7 V
-     - signoff-13
+     - signoff-15
    * - Of that, the ten register file macros (estimate)
      - 30.3 mW
-     - signoff-13
+     - signoff-15
    * - Static drop from the block's bumps to its cells, virus window (estimate)
-     - VDD 1.07% (7.5 mV), VSS 1.12% (7.8 mV)
-     - signoff-13
+     - VDD 1.08% (7.5 mV), VSS 1.12% (7.8 mV)
+     - signoff-15
    * - The same at 1.25 times virus power (estimate)
      - VDD 1.34%, VSS 1.40%
-     - signoff-13
+     - signoff-15
    * - Worst clock cell or macro, virus window (estimate)
-     - VDD 1.07%, VSS 1.12%, both at macro clock buffers
-     - signoff-13
+     - VDD 1.08%, VSS 1.12%, both at macro clock buffers
+     - signoff-15
 
 The power figure is averaged over the virus window, the steady phase of the
 virus run between the markers that its testbench prints (1,311 to 4,193 ns of

@@ -28,3 +28,5 @@ route-06,finish,37.9,,8.1,22,0,15038,80759
 signoff-12,signoff,44.4,797.8,6.0,,0,14949,76816
 signoff-13,signoff,43.8,797.2,6.4,,0,14917,76618
 signoff-14,signoff,43.8,797.2,6.4,,0,14917,76618
+route-07,finish,42.1,,8.0,13,0,15035,80874
+signoff-15,signoff,52.4,794.6,6.4,,0,14914,76733

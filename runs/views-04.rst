@@ -138,3 +138,40 @@ and setup and hold lie within 0.41 ps optimistic and 17.1 ps pessimistic of the
 derated timing. The five models and the spare list (the spares' places moved by
 a few sites in the new legalization) are committed from this build; the LEF
 came out byte-identical to the committed one.
+
+Probe and faulty views
+----------------------
+
+``make probe-port-path PROBE_PORT='scan_out[14]' PROBE_CLOCK=clk
+PROBE_MODEL=func_SS`` timed that output's worst late path in the writer's
+session and in the open timer, both without the derates, on route-07 with
+signoff-15's extraction:
+
+::
+
+  scan_out[14] from u_convert.launch_index[23]$_DFF_P_/QN: arrival 330.190 ps (model writer) against 330.189 ps (timer)
+  output5002/Y                               41.257   41.280   328.623   328.622
+  scan_out[14]                               41.443   41.456   330.190   330.189
+  path_probe_compare: 4 points, 1 side inputs whose slews differ, arrival differs by +0.001 ps
+
+The buffer-to-pin wire now costs 1.57 ps, against 5.4 ps on route-06.
+
+``make check-views-bad-inputs`` on route-07 with signoff-15's run: all twelve
+faulty views failed as they must, among them ``lib_arc_changed`` (the setup of
+``idx_valid`` lowered by 40 ps, now 39.79 ps optimistic against the derated
+reference) and ``lib_arc_missing``. The SS functional model that this make
+call rebuilt from signoff-15's extraction was byte-identical to the committed
+one.
+
+A guard
+-------
+
+``make check-port-buffers`` (``scripts/check_port_buffers.py``, in ``make
+checks-final``) reads the routed DEF and fails where an output's net holds
+anything but one cell besides the pin, or where that cell lies more than 8 um
+from the pin. It was added after the release commit c1a1407, so the release
+run signoff-16 did not run it. On route-07's DEF, byte-identical to the release
+run's, it passes (700 outputs, farthest 5.73 um at ``axi_araddr[24]``). It
+fails on route-06's routed DEF (12 outputs over 8 um, farthest 16.99 um at
+``scan_out[5]``) and on the case ``output_buffer_moved`` of ``make
+check-bad-inputs``, which moves the first output's buffer 12 um east.

@@ -16,16 +16,21 @@ CHECK_TIMEOUT := timeout 1800
 
 .PHONY: checks checks-final check-scan-placed check-scan-final check-control-x check-clock-skew \
   check-statistics-timing check-slvt-synth check-slvt-final check-utilization utilization-place utilization-route check-bad-inputs \
-  check-pin-map
+  check-pin-map check-port-buffers
 
 # before routing, and on the final layout
 checks: check-scan-placed check-control-x check-statistics-timing check-slvt-synth check-utilization utilization-place \
   check-bench-cases
-checks-final: check-scan-final check-clock-skew check-slvt-final utilization-route check-pin-map check-spares
+checks-final: check-scan-final check-clock-skew check-slvt-final utilization-route check-pin-map check-spares \
+  check-port-buffers
 
 # the pin map of the integration notes against the routed pins
 check-pin-map: $(LAYOUT_DIR)/final.def
 	python3 scripts/pin_map.py $< --check -o doc/pin_map.rst
+
+# each output's buffer beside its pin, since the timing models leave that wire out
+check-port-buffers: $(LAYOUT_DIR)/final.def
+	python3 scripts/check_port_buffers.py $<
 
 # netlist with the stitched chains, written from the placed layout
 $(CHECKS_DIR)/placed.v: scripts/def_netlist.tcl $(FLOW_SETUP) $(LAYOUT_PLACED)
@@ -107,7 +112,8 @@ define expect_failure
 	fi
 endef
 
-check-bad-inputs: $(CHECKS_DIR)/placed.v $(LAYOUT_FLOORPLAN).def $(LAYOUT_PRE_CTS) $(PNR_DIR)/3_place.def check-spares-bad-input
+check-bad-inputs: $(CHECKS_DIR)/placed.v $(LAYOUT_FLOORPLAN).def $(LAYOUT_PRE_CTS) $(PNR_DIR)/3_place.def $(LAYOUT_DIR)/final.def \
+  check-spares-bad-input
 	@mkdir -p $(CASES_DIR)
 	@for case in scan_enable scan_clock scan_open netlist_cut; do \
 	  $(MAKE_CASE) $$case $(CHECKS_DIR)/placed.v $(CASES_DIR)/$$case.v > /dev/null || exit 1; done
@@ -115,6 +121,7 @@ check-bad-inputs: $(CHECKS_DIR)/placed.v $(LAYOUT_FLOORPLAN).def $(LAYOUT_PRE_CT
 	@$(MAKE_CASE) floorplan_rows $(LAYOUT_FLOORPLAN).def $(CASES_DIR)/floorplan_rows.def
 	@$(MAKE_CASE) floorplan_outline $(LAYOUT_FLOORPLAN).def $(CASES_DIR)/floorplan_outline.def
 	@$(MAKE_CASE) floorplan_pin_moved $(PNR_DIR)/3_place.def $(CASES_DIR)/floorplan_pin_moved.def
+	@$(MAKE_CASE) output_buffer_moved $(LAYOUT_DIR)/final.def $(CASES_DIR)/output_buffer_moved.def
 	$(call expect_failure,$(SCAN_SHIFT) --out $(CASES_DIR)/scan_enable $(CASES_DIR)/scan_enable.v,scan_enable)
 	$(call expect_failure,$(SCAN_SHIFT) --out $(CASES_DIR)/scan_clock $(CASES_DIR)/scan_clock.v,scan_clock)
 	$(call expect_failure,$(SCAN_SHIFT) --out $(CASES_DIR)/scan_open $(CASES_DIR)/scan_open.v,scan_open)
@@ -133,6 +140,7 @@ check-bad-inputs: $(CHECKS_DIR)/placed.v $(LAYOUT_FLOORPLAN).def $(LAYOUT_PRE_CT
 	$(call expect_failure,UTIL_STAGE=floorplan UTIL_DATABASE=$(CASES_DIR)/floorplan_rows.def $(UTILIZATION),floorplan_rows)
 	$(call expect_failure,python3 scripts/check_floorplan.py $(CASES_DIR)/floorplan_outline.def $(PNR_DIR)/3_place.def,floorplan_outline)
 	$(call expect_failure,python3 scripts/check_floorplan.py $(LAYOUT_FLOORPLAN).def $(CASES_DIR)/floorplan_pin_moved.def,floorplan_pin_moved)
+	$(call expect_failure,python3 scripts/check_port_buffers.py $(CASES_DIR)/output_buffer_moved.def,output_buffer_moved)
 	$(call expect_failure,SKEW_CORNER=SS SKEW_LIMIT_PS=$(SKEW_LIMIT_SS) SKEW_WINDOW_PS=$(SKEW_WINDOW_PS) \
 	  SKEW_DATABASE=$(LAYOUT_PRE_CTS) SKEW_SPEF= $(CHECK_TIMEOUT) $(CHECK_PNR) \
 	  scripts/clock_skew.tcl,skew_no_tree)

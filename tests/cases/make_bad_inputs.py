@@ -107,6 +107,30 @@ def overload_tie(source, output, cluster):
     print("spares_tie_fanout: %s moved from %s to %s" % (text, donor, full))
 
 
+def move_output_buffer(source, output, distance_um):
+    # the buffer of the first output pin in the DEF moves the given distance east, as a repair's cell move did
+    with open(source) as handle:
+        text = handle.read()
+    units = int(re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text).group(1))
+    pins = text[text.index("\nPINS "):text.index("\nEND PINS")]
+    port = re.search(r"-\s+(\S+)\s+\+\s+NET\s+(\S+)\s+\+\s+DIRECTION\s+OUTPUT", pins)
+    if not port:
+        raise SystemExit("output_buffer_moved: no output pin in %s" % source)
+    nets = text[text.index("\nNETS "):text.index("\nEND NETS")]
+    net = re.search(r"\n\s*-\s+%s\s+((?:\(\s*\S+\s+\S+\s*\)\s*)+)" % re.escape(port.group(2)), nets)
+    cells = [cell for cell, _ in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", net.group(1)) if cell != "PIN"]
+    if len(cells) != 1:
+        raise SystemExit("output_buffer_moved: %s has %d cells on its net" % (port.group(1), len(cells)))
+    place = re.compile(r"(\n\s*-\s+%s\s+\S+[^;]*?\+\s+(?:PLACED|FIXED)\s+\(\s*)(-?\d+)(\s+-?\d+\s*\))" % re.escape(cells[0]))
+    if not place.search(text):
+        raise SystemExit("output_buffer_moved: no place for %s" % cells[0])
+    text = place.sub(lambda found: found.group(1) + str(int(found.group(2)) + int(distance_um * units)) + found.group(3),
+                     text, count=1)
+    with open(output, "w") as handle:
+        handle.write(text)
+    print("output_buffer_moved: %s of %s moved %.1f um east" % (cells[0], port.group(1), distance_um))
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("case", choices=["scan_enable", "scan_clock", "scan_open", "netlist_cut",
@@ -114,7 +138,7 @@ def main():
                                          "statistics_write_keeps_event", "statistics_short_setup",
                                          "strip_odd_clear_on_first", "strip_odd_kept_at_last",
                                          "floorplan_outline", "floorplan_pin_moved", "spares_cluster",
-                                         "spares_tie_fanout"])
+                                         "spares_tie_fanout", "output_buffer_moved"])
     parser.add_argument("source", nargs="?", help="netlist, floorplan DEF or RTL file to derive from")
     parser.add_argument("output")
     parser.add_argument("--macros", nargs="*", default=["macros/fakeregfile_128x64.sv", "macros/fakeregfile_64x64.sv"])
@@ -143,6 +167,9 @@ def main():
         return
     if args.case == "spares_tie_fanout":
         overload_tie(args.source, args.output, "c03")
+        return
+    if args.case == "output_buffer_moved":
+        move_output_buffer(args.source, args.output, 12.0)
         return
 
     with open(args.source) as handle:

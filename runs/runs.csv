@@ -30,3 +30,4 @@ signoff-13,signoff,43.8,797.2,6.4,,0,14917,76618
 signoff-14,signoff,43.8,797.2,6.4,,0,14917,76618
 route-07,finish,42.1,,8.0,13,0,15035,80874
 signoff-15,signoff,52.4,794.6,6.4,,0,14914,76733
+signoff-16,signoff,52.4,794.6,6.4,,0,14914,76733

@@ -8,16 +8,15 @@ launch with their slot. Configuration is over APB4 on its own clock.
 
 ![layout](doc/layout.png)
 
-**Status: release 1.3 stays the signed-off release** (commit fe659f2, release run signoff-11). Release 1.4, a new
-base layout of release 1.3's RTL built by the main flow on the frozen outline, pins and grid with 1,346 spare cells
-(section Release 1.4 below), passed the sign-off command twice: the recorded run signoff-13 (commit 2f71a90) and the
-release run signoff-14 (commit d5b847e, depth-one clone, SIGNOFF PASS, record 21 of 21). Every own check passed, but
-the release run's view checks failed on the SS timing models (late arcs up to 3.04 ps optimistic against a 2 ps
-bound, setup arcs up to 39.6 ps pessimistic against 30 ps), so release 1.4 is not yet signed off. The figures in the
-table below are signoff-13's unless a row names another run, and the hand-off views in [views/](views/), the layout
-picture and the drop maps are release 1.4's. The build needs no history.
+**Status: release 1.4 is signed off** (commit c1a1407, release run signoff-16). It is a new base layout of
+release 1.3's RTL built by the main flow on the frozen outline, pins and grid, with 1,346 spare cells for fixes in
+metal alone (section Release 1.4 below). The recorded run signoff-15 (commit 6914f36) and the release run signoff-16
+(depth-one clone beside the lock folder, `build/` empty) gave SIGNOFF PASS, and every own check and view check
+passed. The figures in the table below are signoff-15's unless a row names another run; the hand-off views in
+[views/](views/), the layout picture and the drop maps are release 1.4's. The build needs no history.
 
-Release 1.3 stays buildable from its commit with the history back to commit 56a2dd6 (section Release 1.3).
+**Release 1.3** (commit fe659f2, release run signoff-11) stays buildable from its commit with the history back to
+commit 56a2dd6 (section Release 1.3).
 
 **Release 1.2** (commit 910b8d3, release run signoff-09) and **release 1.0.1** (commit 05f4fde, run signoff-05)
 stay buildable from their commits.
@@ -47,35 +46,35 @@ that power in brackets.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock, SS 0.63 V 100 C, setup | 943 ps, 30 ps uncertainty, 5% OCV; goal +40 ps since release 1.3 | +43.8 ps slack (release 1.3: +44.6) | signoff-13 | met |
-| Hold at SS and FF | 8 ps uncertainty; goal +5 ps since release 1.3 | +6.4 ps (FF; release 1.3: +6.6) | signoff-13 | met |
-| Shift mode, 100 MHz | 10 ns, 4 ns tester budget on every functional port | +797.2 ps setup, +6.4 ps hold | signoff-13 | met |
-| APB 100 MHz, asynchronous crossings | 943 ps max delay | timed, crossings check passes | signoff-13 | met |
-| Port budgets | index 470, AXI 470/510, launch and setup 380, return 425, APB 4 ns, scan 470 ps | in the SDC, sdc check 23 of 23 | signoff-13 | met |
-| `launch_ready` used unregistered (plan, Port budgets) | 380 ps outside | +161.4 ps setup at SS, +9.9 ps hold at FF (own timer session on signoff-06's parasitics); on later layouts only sign-off's slack check, which times these paths among all others, was run | signoff-06, signoff-13 | met, exception stated |
-| Core clock skew | 80 ps; own with macro pins 72 ps SS, 45 ps FF from release 1.3 | 25.3 ps (sign-off); own with macro pins: 57.8 ps SS, 37.9 ps FF | signoff-13, check-clock-skew | met |
-| Port registers against the mean arrival | 5% of the period (47.2 ps) | 11.2 ps | signoff-13 | met |
-| SLVT share | at most 35% | 1.3% of the final netlist (own) | check-slvt-final | met |
-| Power, virus window, TT | none (macros 3 mW each) | 55.0 mW, 30.3 mW of it in the ten macros (estimate) | signoff-13 | measured |
-| Static IR drop, VDD | 3% at 1.25 x virus power (2.4% at it) | 1.07% (1.34%) | signoff-13 | met |
-| Static IR drop, VSS | 3% at 1.25 x virus power (2.4% at it) | 1.12% (1.40%) | signoff-13 | met |
-| IR at clock buffers, clock gates, macros | 2% at 1.25 x virus power (1.6% at it) | VDD 1.07% (1.34%), VSS 1.12% (1.40%), both at macro clock buffers (own) | ir_clock_macro on signoff-13 | met |
-| IR within one bump pitch of the monitor | as above | VDD 0.87%, VSS 0.80% (own) | ir_clock_macro on signoff-13 | met |
-| Release 1.1 on: drop at every cell | 2.0% at 1.25 x virus power (1.6% at it), goal in the configuration | 1.12% (1.40%) | signoff-13 | met |
-| Release 1.1 on: drop at clock buffers, clock gates, macros | 1.5% at 1.25 x virus power (1.2% at it, own) | VDD 1.07% (1.34%), VSS 1.12% (1.40%) | ir_clock_macro on signoff-13 | met |
-| Release 1.1 on: floorplan of release 1.0.1 | outline, signal pins, bump pads, monitor openings | equal (own, 1,188 pins, 7 pads); the LEF equals the committed one byte for byte | check-abstract, check-floorplan on signoff-13's layout | met |
+| Core clock, SS 0.63 V 100 C, setup | 943 ps, 30 ps uncertainty, 5% OCV; goal +40 ps since release 1.3 | +52.4 ps slack (release 1.3: +44.6) | signoff-15 | met |
+| Hold at SS and FF | 8 ps uncertainty; goal +5 ps since release 1.3 | +6.4 ps (FF; release 1.3: +6.6) | signoff-15 | met |
+| Shift mode, 100 MHz | 10 ns, 4 ns tester budget on every functional port | +794.6 ps setup, +6.4 ps hold | signoff-15 | met |
+| APB 100 MHz, asynchronous crossings | 943 ps max delay | timed, crossings check passes | signoff-15 | met |
+| Port budgets | index 470, AXI 470/510, launch and setup 380, return 425, APB 4 ns, scan 470 ps | in the SDC, sdc check 23 of 23 | signoff-15 | met |
+| `launch_ready` used unregistered (plan, Port budgets) | 380 ps outside | +161.4 ps setup at SS, +9.9 ps hold at FF (own timer session on signoff-06's parasitics); on later layouts only sign-off's slack check, which times these paths among all others, was run | signoff-06, signoff-15 | met, exception stated |
+| Core clock skew | 80 ps; own with macro pins 72 ps SS, 45 ps FF from release 1.3 | 27.1 ps (sign-off); own with macro pins: 58.2 ps SS, 35.8 ps FF | signoff-15, check-clock-skew | met |
+| Port registers against the mean arrival | 5% of the period (47.2 ps) | 12.5 ps | signoff-15 | met |
+| SLVT share | at most 35% | 2.4% of the final netlist (own) | check-slvt-final | met |
+| Power, virus window, TT | none (macros 3 mW each) | 55.0 mW, 30.3 mW of it in the ten macros (estimate) | signoff-15 | measured |
+| Static IR drop, VDD | 3% at 1.25 x virus power (2.4% at it) | 1.08% (1.34%) | signoff-15 | met |
+| Static IR drop, VSS | 3% at 1.25 x virus power (2.4% at it) | 1.12% (1.40%) | signoff-15 | met |
+| IR at clock buffers, clock gates, macros | 2% at 1.25 x virus power (1.6% at it) | VDD 1.08% (1.34%), VSS 1.12% (1.40%), both at macro clock buffers (own) | ir_clock_macro on signoff-15 | met |
+| IR within one bump pitch of the monitor | as above | VDD 0.87%, VSS 0.80% (own) | ir_clock_macro on signoff-15 | met |
+| Release 1.1 on: drop at every cell | 2.0% at 1.25 x virus power (1.6% at it), goal in the configuration | 1.12% (1.40%) | signoff-15 | met |
+| Release 1.1 on: drop at clock buffers, clock gates, macros | 1.5% at 1.25 x virus power (1.2% at it, own) | VDD 1.08% (1.34%), VSS 1.12% (1.40%) | ir_clock_macro on signoff-15 | met |
+| Release 1.1 on: floorplan of release 1.0.1 | outline, signal pins, bump pads, monitor openings | equal (own, 1,188 pins, 7 pads); the LEF equals the committed one byte for byte | check-abstract, check-floorplan on signoff-15's layout | met |
 | Miss stream rate | 1 vertex a cycle | 1.0 | bench stream | met |
 | All-hit rate | 1 triangle a cycle | 1.0 | bench hits | met |
 | All-hit latency | 9 cycles | 9 | bench hits | met |
-| Starting utilization | 47% | 47.31% of the frozen core at the floorplan, 55.29% after routing (own) | check-utilization | met |
+| Starting utilization | 47% | 47.31% of the frozen core at the floorplan, 55.28% after routing (own) | check-utilization | met |
 | Scan | full scan, 16 chains; from release 1.4 the clk chains within 5% of each other, spare flops off them | every one of the 16 chains shifts a pattern through, 0 failing; clk chains 1,031 to 1,032 flops (0.10%); 57 spare flops on no chain (own) | check-scan-final | met |
 | Control outputs after reset | never unknown | 0 unknown edges (own, four-state) | check-control-x | met |
-| Coverage | 90% of lines and branches | 99.84% lines, 99.56% branches | signoff-13 | met |
-| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | signoff-13 | met |
-| Cells | about 50,000 (lock: 100,000) | 67,368 at synthesis, SLOTS 24; 75,272 in the layout and 1,346 spares | signoff-13 | above the plan |
+| Coverage | 90% of lines and branches | 99.84% lines, 99.56% branches | signoff-15 | met |
+| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | signoff-15 | met |
+| Cells | about 50,000 (lock: 100,000) | 67,368 at synthesis, SLOTS 24; 75,387 in the layout and 1,346 spares | signoff-15 | above the plan |
 
 The IR maps of the virus window are [doc/ir/VDD_drop.png](doc/ir/VDD_drop.png) and
-[doc/ir/VSS_drop.png](doc/ir/VSS_drop.png), drawn by `scripts/ir_clock_macro.py` from signoff-13's voltages.
+[doc/ir/VSS_drop.png](doc/ir/VSS_drop.png), drawn by `scripts/ir_clock_macro.py` from signoff-15's voltages.
 The integration notes for the GPU team are [doc/integration.rst](doc/integration.rst).
 
 Open items:
@@ -95,50 +94,64 @@ and 6 tie cells, 24 on a 30 um grid and 4 at the north ends of the line buffer c
 APB registers, 1,346 cells in all. `make check-spares` counts them after placement, the tree and routing and
 measures the largest distance from a logic cell to a complete cluster; the hand-off list is
 [views/vaf_spares.csv](views/vaf_spares.csv) and the picture [doc/spares.png](doc/spares.png). The run records are
-[runs/route-06.rst](runs/route-06.rst) (layout, clock tree, extraction comparison),
+[runs/route-06.rst](runs/route-06.rst) (first base layout, clock tree, extraction comparison),
 [runs/signoff-12.rst](runs/signoff-12.rst) (the first whole run, which failed on a port buffer),
-[runs/signoff-13.rst](runs/signoff-13.rst) (recorded whole run, with releases 1.3 and 1.4 side by side) and
-[runs/signoff-14.rst](runs/signoff-14.rst) (release run).
+[runs/signoff-13.rst](runs/signoff-13.rst) (recorded run of route-06), [runs/signoff-14.rst](runs/signoff-14.rst)
+(release run of route-06, whose SS timing models failed their check), [runs/views-04.rst](runs/views-04.rst) (the
+causes of that miss), [runs/route-07.rst](runs/route-07.rst) (the release layout, output buffers held at their
+pins), [runs/signoff-15.rst](runs/signoff-15.rst) (recorded run, releases 1.3 and 1.4 side by side) and
+[runs/signoff-16.rst](runs/signoff-16.rst) (release run).
 
-Release 1.4 is commit d5b847e. Its release run signoff-14 (`make signoff SIGNOFF_FLAGS=--release` from a
-depth-one clone beside the lock folder, with `build/` empty) ended with SIGNOFF PASS: 30 checks passed, none failed,
-nothing is pending, lock compared, rebuilt 8 of 8 and record 21 of 21, and its layout was byte for byte that of the
-recorded run signoff-13. Every own check passed in it. Its view checks failed: the LEF check, the
-abstract comparison and the TT and FF timing models passed, but both SS models broke the Liberty check's bounds
-(late arcs up to 3.04 ps optimistic at `scan_out` and `setup_data[20]`, bound 2 ps; setup arcs up to 39.6 ps
-pessimistic at `idx_mask`, bound 30 ps), so `make` exited 2 after 2 h 16 min and did not run the netlist view,
-SPEF, SDC and drop map checks. The record is [runs/signoff-14.rst](runs/signoff-14.rst).
+The first release run, signoff-14 on route-06, passed the sign-off command but failed the own Liberty check on
+both SS models. Run views-04 found two causes. The check's reference had left out the derates that the model
+writer puts into setup and hold arcs, so it counted the 5% derate as pessimism (up to 39.6 ps); the reference now
+carries the mode's derates on the inputs' checks and none on the outputs, as the writer does, with the bounds
+unchanged. And the tree stage's repair had moved 24 output buffers up to 17 um from their pins, a wire that the
+models leave out of the clock-to-output arc (3.04 ps optimistic); placement now locks each output's buffer beside
+its pin until the final stage (route-07). A first build locked the input buffers too, which kept them from
+becoming hold delay cells, and was not kept.
+
+Release 1.4 is commit c1a1407. Its release run signoff-16 (`make signoff SIGNOFF_FLAGS=--release` from a
+depth-one clone beside the lock folder, with `build/` empty) ended with SIGNOFF PASS: 30 checks passed, none
+failed, nothing is pending, lock compared, rebuilt 8 of 8 and record 21 of 21, and its layout was byte for byte
+that of the recorded run signoff-15. Every own check and every view check passed (the five timing models, the LEF
+and abstract, the netlist view, SPEF, SDC and drop maps), and `make` exited 0 after 1 h 58 min. The record is
+[runs/signoff-16.rst](runs/signoff-16.rst).
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Sign-off of the base layout | SIGNOFF PASS, no ECO stage, no history | PASS, 29 checks; release run 30 checks, record 21 of 21 | signoff-13 (recorded), signoff-14 (release) | met |
-| View checks of the release run | every one passes | LEF and abstract pass; SS timing models fail (late -3.04 ps, setup +39.6 ps); netlist view, SPEF, SDC and drop maps not run | check-views in signoff-14 | open |
-| `setup_slack_ns`, worst over modes and corners (goal) | at least +0.040 | +0.0438 (release 1.3: +0.0446) | signoff-13 | met |
-| `hold_slack_ns`, worst over modes and corners (goal) | at least +0.005 | +0.0064 (release 1.3: +0.0066) | signoff-13 | met |
-| Own skew with macro pins, SS / FF | at most 72 / 45 ps | 57.8 / 37.9 ps (release 1.3: 69.1 / 42.1) | check-clock-skew on signoff-13's layout | met |
-| Counters' clock against the registers near them, SS / FF | within 10 ps | -1.8 / +1.6 ps (release 1.3: -1.7 / -4.1) | check-clock-skew on signoff-13's layout | met |
-| Drop at every cell, virus power (goal) | at most 1.6% | 1.12% | signoff-13 | met |
-| Drop at clock buffers, clock gates and macros, virus power (own) | at most 1.2% | VDD 1.07%, VSS 1.12% | ir_clock_macro on signoff-13 | met |
-| Die area (locked), abstract against `views/vaf.lef` | equal | 28,467 um2; LEF byte for byte the committed one; 1,188 pins, 7 pads, 2 openings compared | signoff-13, check-abstract | met |
+| Sign-off of the base layout | SIGNOFF PASS, no ECO stage, no history | PASS, 29 checks; release run 30 checks, record 21 of 21 | signoff-15 (recorded), signoff-16 (release) | met |
+| View checks of the release run | every one passes | LEF, abstract, five timing models, netlist view (two equivalence proofs), SPEF, SDC and drop maps pass | check-views in signoff-16 | met |
+| `setup_slack_ns`, worst over modes and corners (goal) | at least +0.040 | +0.0524 (release 1.3: +0.0446) | signoff-15 | met |
+| `hold_slack_ns`, worst over modes and corners (goal) | at least +0.005 | +0.0064 (release 1.3: +0.0066) | signoff-15 | met |
+| Own skew with macro pins, SS / FF | at most 72 / 45 ps | 58.2 / 35.8 ps (release 1.3: 69.1 / 42.1) | check-clock-skew on route-07 | met |
+| Counters' clock against the registers near them, SS / FF | within 10 ps | -2.3 / +1.3 ps (release 1.3: -1.7 / -4.1) | check-clock-skew on route-07 | met |
+| Drop at every cell, virus power (goal) | at most 1.6% | 1.12% | signoff-15 | met |
+| Drop at clock buffers, clock gates and macros, virus power (own) | at most 1.2% | VDD 1.08%, VSS 1.12% | ir_clock_macro on signoff-15 | met |
+| Die area (locked), abstract against `views/vaf.lef` | equal | 28,467 um2; LEF byte for byte the committed one | signoff-15, check-abstract | met |
 | Outline and pins held by the floorplan check | 217.836 x 130.680 um, 3,954 sites by 468 rows, pins of the committed abstract | pass; fails on a netlist-derived outline and on `clk` moved one pitch (own) | check-floorplan, check-bad-inputs | met |
 | Scan chains (own) | 16 chains, every one shifts, spare flops off the chains, clk chains within 5% | 0 failing; clk chains 1,031 to 1,032 flops (0.10%); 57 spare flops on no chain | check-scan-final | met |
-| Spare check (own) | about 28 clusters, every type present, at most 25 um from any logic cell | 28 clusters and the pclk flop, 1,346 spares at placement, tree and routing, 22.85 um; fails with a cluster removed and with a tie cell of 17 loads | check-spares, check-bad-inputs | met |
-| Timing models against release 1.3 | listed for integration | outputs 23.4 ps later and input hold 26.8 ps longer on average at SS, the clock tree being 25.6 ps later; largest `setup_data[26]` +89.8 ps, `setup_ready` hold +86.5 ps | compare_models on the committed models | listed |
+| Spare check (own) | about 28 clusters, every type present, at most 25 um from any logic cell | 28 clusters and the pclk flop, 1,346 spares at placement, tree and routing, 22.75 um; fails with a cluster removed and with a tie cell of 17 loads | check-spares, check-bad-inputs | met |
+| Timing models against the layout (own Liberty check) | at most 2 ps optimistic, 30 ps pessimistic | late arcs at most 0.86 ps optimistic; setup and hold within 0.41 ps optimistic and 17.1 ps pessimistic of the derated timing | views-04 on route-07 | met |
+| Output buffers beside their pins (own, from release 1.4) | at most 8 um, since the models leave that wire out | 5.73 um at most (route-06: 16.99 um, 12 over 8 um); the check fails on route-06's DEF and on a buffer moved 12 um | check-port-buffers on route-07, added after the release commit | met |
+| Timing models against release 1.3 | listed for integration | outputs 8.3 ps later and input hold 27.5 ps longer on average at SS, the clock tree being 25 ps later; largest `setup_data[26]` +74.7 ps, `setup_ready` hold +76.2 ps | compare_models on the committed models | listed |
 
 Closed in release 1.4 from release 1.3's notes:
 - The build needs no history, and `make check-bench-cases` runs in `make signoff` from a depth-one clone.
 - The routed-wire price and the patch shift of release 1.3's ECO no longer apply: the counters and their clock
-  gate are placed and clocked by the main flow, and the repair margins come from the comparison on this layout
-  (setup 37 ps, hold 8 ps; route-06).
+  gate are placed and clocked by the main flow, and the repair margins come from the comparison on route-06
+  (setup 37 ps, hold 8 ps); on route-07 sign-off read setup 10.3 ps better and hold 1.6 ps worse than the router.
 
 Open in release 1.4, or weak:
-- The SS timing models fail the Liberty check (above); the cause was not examined, so release 1.4 is not signed
-  off and the netlist view, SPEF, SDC and drop map checks have not run on it.
-- The spare check's largest distance is 22.85 um against 25 um, so the grid has little room where the line
-  buffer row meets the open rows (the worst cell lies west of line buffer macro 0).
-- The extraction comparison covers the router's twenty worst paths of each kind; sign-off's worst hold path
-  can lie outside them (on the third build sign-off read +6.0 ps where the twenty gave +6.3 ps).
+- The spare check's largest distance is 22.75 um against 25 um, so the grid has little room where the line
+  buffer row meets the open rows.
+- The extraction comparison covers the router's twenty worst paths of each kind on route-06 and was not repeated
+  on route-07; sign-off's worst hold path can lie outside them.
 - No metal-only fix has yet been made with the spares, so the largest fix of the plan is reasoned, not built.
+- The output buffers keep placement's size (676 SLVT BUFx3, 0.51 mW in the virus window), since a locked cell is
+  not sized; no smaller size was tried.
+- The Liberty check's pessimism bound of 30 ps now holds the writer's early/late spread alone (17.1 ps at most);
+  it was set when the reference left the derates out and was not lowered.
 - The boundary counts of the draws run and the models' continuation scripts are as thin as in release 1.3.
 - Power and drop rest on the register files' assumed 3 mW and typical-only views, so they stay estimates.
 

@@ -69,14 +69,16 @@ global_connect
 foreach net {VDD VSS} {
   check_power_grid -net $net -dont_require_terminals
 }
-# a spare flop's data pin is tied low on purpose, so it is no timing endpoint; the report lists the pins one a
-# line, and every other line of it stands
-with_output_to_variable gaps {check_setup -unconstrained_endpoints -no_clock -loops}
-set spare_ends [regexp -all -line {^\s*spare_\S+/(D|SI|SE)\s*$} $gaps]
-set gaps [regsub -all -line {^\s*spare_\S+/(D|SI|SE)\s*$\n?} $gaps {}]
+# the verbose report lists each unconstrained pin under its count line. A spare flop's tied data pin may stand
+# there, so the count must equal the spare pins taken out, and nothing else may be left.
+with_output_to_variable gaps {check_setup -verbose -unconstrained_endpoints -no_clock -loops}
+set spare_pattern {^\s*spare_\S+/(D|SI|SE)\s*$}
+set spare_ends [regexp -all -line $spare_pattern $gaps]
+set gaps [regsub -all -line "$spare_pattern\n?" $gaps {}]
 puts "unconstrained spare flop pins left out of the check: $spare_ends"
-if {[regexp {^\s*Warning: There (is|are) \d+ unconstrained endpoints?\.?\s*$} [string trim $gaps]]} {
-  set gaps {}
+set count_line {^\s*Warning: There (?:is|are) (\d+) unconstrained endpoints?\.?\s*$}
+if {[regexp -line $count_line $gaps -> count] && $count == $spare_ends} {
+  set gaps [regsub -line "$count_line\n?" $gaps {}]
 }
 if {[string trim $gaps] ne ""} {
   puts $gaps

@@ -112,8 +112,11 @@ define expect_failure
 	fi
 endef
 
+# placement on the constraints without the budget of idx_ready
+UNCONSTRAINED_CASE = $(CASES_DIR)/place_unconstrained_port
+
 check-bad-inputs: $(CHECKS_DIR)/placed.v $(LAYOUT_FLOORPLAN).def $(LAYOUT_PRE_CTS) $(PNR_DIR)/3_place.def $(LAYOUT_DIR)/final.def \
-  check-spares-bad-input
+  $(PNR_DIR)/2_pdn.odb check-spares-bad-input
 	@mkdir -p $(CASES_DIR)
 	@for case in scan_enable scan_clock scan_open netlist_cut; do \
 	  $(MAKE_CASE) $$case $(CHECKS_DIR)/placed.v $(CASES_DIR)/$$case.v > /dev/null || exit 1; done
@@ -141,6 +144,18 @@ check-bad-inputs: $(CHECKS_DIR)/placed.v $(LAYOUT_FLOORPLAN).def $(LAYOUT_PRE_CT
 	$(call expect_failure,python3 scripts/check_floorplan.py $(CASES_DIR)/floorplan_outline.def $(PNR_DIR)/3_place.def,floorplan_outline)
 	$(call expect_failure,python3 scripts/check_floorplan.py $(LAYOUT_FLOORPLAN).def $(CASES_DIR)/floorplan_pin_moved.def,floorplan_pin_moved)
 	$(call expect_failure,python3 scripts/check_port_buffers.py $(CASES_DIR)/output_buffer_moved.def,output_buffer_moved)
+	@rm -rf $(UNCONSTRAINED_CASE) && mkdir -p $(UNCONSTRAINED_CASE)/pnr
+	@$(MAKE_CASE) place_unconstrained_port constraints $(UNCONSTRAINED_CASE)/constraints
+	@ln -s $(abspath $(PNR_DIR)/2_pdn.odb) $(UNCONSTRAINED_CASE)/pnr/2_pdn.odb
+	@if PNR_DIR=$(UNCONSTRAINED_CASE)/pnr PNR_SDC=$(UNCONSTRAINED_CASE)/constraints/flow.sdc $(CHECK_TIMEOUT) \
+	    $(CHECK_PNR) flow/place.tcl > $(UNCONSTRAINED_CASE).out 2>&1; then \
+	  echo "place_unconstrained_port: placement passed on a faulty input"; exit 1; \
+	elif ! grep -q 'placement leaves untimed endpoints' $(UNCONSTRAINED_CASE).out \
+	    || ! grep -qx '  *idx_ready' $(UNCONSTRAINED_CASE).out; then \
+	  echo "place_unconstrained_port: placement stopped, but not on idx_ready"; tail -n 5 $(UNCONSTRAINED_CASE).out; exit 1; \
+	else \
+	  echo "place_unconstrained_port: placement stops as it must: $$(grep -m 1 'unconstrained endpoint' $(UNCONSTRAINED_CASE).out)"; \
+	fi
 	$(call expect_failure,SKEW_CORNER=SS SKEW_LIMIT_PS=$(SKEW_LIMIT_SS) SKEW_WINDOW_PS=$(SKEW_WINDOW_PS) \
 	  SKEW_DATABASE=$(LAYOUT_PRE_CTS) SKEW_SPEF= $(CHECK_TIMEOUT) $(CHECK_PNR) \
 	  scripts/clock_skew.tcl,skew_no_tree)

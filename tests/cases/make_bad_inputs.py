@@ -131,6 +131,23 @@ def move_output_buffer(source, output, distance_um):
     print("output_buffer_moved: %s of %s moved %.1f um east" % (cells[0], port.group(1), distance_um))
 
 
+def unconstrain_port(source, output, port):
+    # a copy of the constraints folder in which one output has no budget
+    os.makedirs(output, exist_ok=True)
+    removed = 0
+    for name in sorted(os.listdir(source)):
+        if not name.endswith(".sdc"):
+            continue
+        with open(os.path.join(source, name)) as handle:
+            lines = handle.read().splitlines(True)
+        kept = [line for line in lines if not re.match(r"port_budget output .*\[get_ports %s\]\s*$" % port, line)]
+        removed += len(lines) - len(kept)
+        with open(os.path.join(output, name), "w") as handle:
+            handle.writelines(kept)
+    if removed != 1:
+        raise SystemExit("budget of %s found %d times" % (port, removed))
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("case", choices=["scan_enable", "scan_clock", "scan_open", "netlist_cut",
@@ -138,7 +155,7 @@ def main():
                                          "statistics_write_keeps_event", "statistics_short_setup",
                                          "strip_odd_clear_on_first", "strip_odd_kept_at_last",
                                          "floorplan_outline", "floorplan_pin_moved", "spares_cluster",
-                                         "spares_tie_fanout", "output_buffer_moved"])
+                                         "spares_tie_fanout", "output_buffer_moved", "place_unconstrained_port"])
     parser.add_argument("source", nargs="?", help="netlist, floorplan DEF or RTL file to derive from")
     parser.add_argument("output")
     parser.add_argument("--macros", nargs="*", default=["macros/fakeregfile_128x64.sv", "macros/fakeregfile_64x64.sv"])
@@ -170,6 +187,9 @@ def main():
         return
     if args.case == "output_buffer_moved":
         move_output_buffer(args.source, args.output, 12.0)
+        return
+    if args.case == "place_unconstrained_port":
+        unconstrain_port(args.source, args.output, "idx_ready")
         return
 
     with open(args.source) as handle:

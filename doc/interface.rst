@@ -48,7 +48,7 @@ for outputs. Edges are W (west), N (north), E (east) and S (south).
      -
      -
      - S
-     - core clock, 943 ps
+     - core clock, 943 ps to 10 ns
    * - ``rst_n``
      - in
      - 1
@@ -62,7 +62,7 @@ for outputs. Edges are W (west), N (north), E (east) and S (south).
      - static
      -
      - S
-     - 1 in scan test, reset synchronizers bypassed
+     - 1 in scan test, reset synchronizers bypassed and nothing else changes
    * - ``scan_en``
      - in
      - 1
@@ -90,7 +90,7 @@ for outputs. Edges are W (west), N (north), E (east) and S (south).
      -
      -
      - W
-     - APB clock, 10 ns, asynchronous to ``clk``
+     - APB clock, 10 ns, asynchronous to ``clk``, may stop between accesses
    * - ``presetn``
      - in
      - 1
@@ -445,7 +445,8 @@ afresh, as at a restart: the first active lane after the ``idx_last`` beat is
 v(0), and the first triangle formed is triangle 0, whatever parity the closed
 draw ended on. When an ``idx_first`` beat
 arrives before an ``idx_last`` beat has closed the previous draw, the previous
-draw ends without an end of draw.
+draw ends without an end of draw. Until the first ``idx_first`` after a core
+reset, beats are taken as a list draw.
 
 Hits and misses
 ---------------
@@ -478,8 +479,9 @@ setup and AXI partners keep accepting transfers and returning credits, every
 beat offered is eventually accepted.
 
 A miss is outstanding from the edge that accepts its beat until the
-``launch_last`` transfer of its vertex. In traffic in which every index hits,
-``setup_ready`` stays high, and the last outstanding miss was launched at
+``launch_last`` transfer of its vertex. When the beat has no miss,
+``setup_ready`` is high from three edges before its transfer until the
+triangle leaves, and the last outstanding miss was launched at
 least three edges before the beat is accepted, each triangle is transferred
 on the setup port at most 9 cycles after the edge at which the index beat
 holding its last vertex was transferred. With an empty pipeline the figure is
@@ -642,8 +644,8 @@ A line that several vertices or attributes use is read once. It is freed some
 time after no vertex in flight and no last-line register refers to it, and a
 need of the same address after that reads it again. A line address may
 therefore be read more than once within a draw, and whether it is cannot be
-predicted from the ports. Memory that a draw reads must not change during the
-draw.
+predicted from the ports. Memory that a draw reads must not change until
+every vertex of the draw has been launched.
 
 An attribute of a reserved type (14 or 15) has size 0. It needs no line,
 causes no read and does not wait for one, and its result does not depend on
@@ -676,11 +678,13 @@ success. The data of a beat in error is not written. An attribute that reads
 any byte from a line in error converts as if all its bytes were zero, and its
 vertex is launched as usual. The line stays in the line buffer like any
 other, so an attribute that reuses it later in the draw also converts as
-zero. Each line in error sets ``STATUS.axi_error`` a few cycles after its
-beat, and the first one after ``axi_error`` was last clear sets
+zero. Each line in error sets ``STATUS.axi_error`` at the fourth ``clk`` edge
+after its error beat. An error beat one or two edges after another is reported
+with that one. The first line in error after ``axi_error`` was last clear sets
 ``ERR_ADDR_LO`` and ``ERR_ADDR_HI`` to its line address. Later errors,
 including a second error beat of the same line, leave the address as it
-is.
+is. A clear of ``axi_error`` leaves ``ERR_ADDR_LO`` and ``ERR_ADDR_HI``
+unchanged until the next error.
 
 Shader launch port
 ==================
@@ -1019,10 +1023,10 @@ Access rules
   sets ``apb_slverr``. A read returns zero and a write changes nothing.
 - ``apb_rdata`` is zero on every write.
 
-Every access has wait states, about four ``pclk`` cycles while the core runs
-and longer while it is in reset. A write has taken effect in the core before
-``apb_ready`` rises for it, and a read returns the value at the core edge that
-performed it. ``apb_rdata`` and ``apb_slverr`` are valid in the cycle in which
+Every access has wait states, five ``pclk`` cycles at the rated clocks while
+the core runs and longer while it is in reset. A write has taken effect in the
+core before ``apb_ready`` rises for it, and a read returns the value that the
+register holds just before the core edge that performs it. ``apb_rdata`` and ``apb_slverr`` are valid in the cycle in which
 ``apb_ready`` is high.
 
 Software writes the descriptors and ``ATTR_COUNT`` only while
@@ -1041,7 +1045,9 @@ the next edge. The domain's reset falls after the second edge that samples the
 pin high, and the domain runs from the next edge on, so a handshake output
 can first be high after that edge. A transfer completed before the handshake
 outputs fall is lost with everything else in the domain. In ``test_mode`` the
-reset follows the pin directly.
+reset follows the pin directly. An APB access may start in any ``pclk`` cycle
+after ``presetn`` rises, and waits with ``apb_ready`` low until the domain
+runs.
 
 .. list-table::
    :header-rows: 1
@@ -1074,8 +1080,8 @@ reset follows the pin directly.
      - The APB slave and its synchronizers reset. The next access waits
        until the core's acknowledge of the last crossing is low.
      - ``apb_ready`` is low. An access in progress is abandoned. It may or
-       may not have been performed in the core, and a write takes effect
-       whole or not at all.
+       may not have been performed in the core and, if it was, before the
+       APB domain leaves reset. A write takes effect whole or not at all.
    * - Both
      - As ``rst_n`` alone.
      - As ``presetn`` alone.

@@ -662,8 +662,8 @@ given in the interface specification, section Resets.
 
 The four-phase APB crossing takes two ``clk`` cycles to synchronize the
 request, one or two to perform the access and two ``pclk`` cycles to
-synchronize the acknowledge, so an access has about four wait states
-(estimate).
+synchronize the acknowledge, so an access has five wait states at the rated
+clocks.
 
 Scan and clock gating
 =====================

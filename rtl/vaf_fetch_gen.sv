@@ -115,9 +115,21 @@ module vaf_fetch_gen (
   logic        vertex_take;
   logic [3:0]  vertex_used;
 
+  // a vertex keeps the count that its first group read, so a write between its groups cannot split it
+  logic [4:0] held_count;
+  logic [4:0] vertex_count;
+
+  assign vertex_count = group_count == 2'd0 ? cfg_attr_count : held_count;
+
+  always_ff @(posedge clk) begin
+    if (vertex_take && group_count == 2'd0) begin
+      held_count <= cfg_attr_count;
+    end
+  end
+
   assign lane_pick    = head_mask & (~head_mask + 4'd1);
   assign vertex_valid = queue_count != 2'd0;
-  assign vertex_last  = {1'b0, group_count + 2'd1, 2'b0} >= cfg_attr_count || group_count == 2'd3;
+  assign vertex_last  = {1'b0, group_count + 2'd1, 2'b0} >= vertex_count || group_count == 2'd3;
   assign vertex_take  = vertex_valid && advance;
   assign pop          = vertex_take && vertex_last && (head_mask & ~lane_pick) == 4'd0;
 
@@ -131,7 +143,7 @@ module vaf_fetch_gen (
   end
 
   for (genvar k = 0; k < 4; k++) begin : g_used
-    assign vertex_used[k] = {1'b0, group_count, 2'(k)} < cfg_attr_count;
+    assign vertex_used[k] = {1'b0, group_count, 2'(k)} < vertex_count;
   end
 
   always_ff @(posedge clk) begin
@@ -697,7 +709,8 @@ module vaf_fetch_gen (
     entry[37:32]   = coalesce_slot;
     entry[39:38]   = coalesce_group;
     entry[40]      = coalesce_last;
-    entry[44:41]   = coalesce_used;
+    entry[44:41]   = coalesce_need;
+    entry[127:125] = 3'(coalesce_used[0]) + 3'(coalesce_used[1]) + 3'(coalesce_used[2]) + 3'(coalesce_used[3]);
     for (int k = 0; k < 4; k++) begin
       entry[45+20*k +: 6] = coalesce_offset[k];
       entry[51+20*k +: 7] = lane_number_a[k];

@@ -39,9 +39,7 @@ module vaf_rob #(
   logic [6:0]   write_sequence;
   logic [6:0]   fetch_sequence;
   logic         fetch_issue;
-  /* verilator lint_off UNUSEDSIGNAL */
   logic [127:0] read_data;
-  /* verilator lint_on UNUSEDSIGNAL */
 
   for (genvar h = 0; h < 2; h++) begin : g_macro
     vaf_ram_64x64 u_ram (
@@ -84,7 +82,7 @@ module vaf_rob #(
   end
 
   // lookup stage
-  logic [124:0]    lookup_entry;
+  logic [127:0]    lookup_entry;
   logic            lookup_clk;
   logic [1:0]      lookup_group;
   logic [3:0]      lookup_used;
@@ -121,14 +119,13 @@ module vaf_rob #(
 
   // formats are read with the entry, so that the lookup stage starts from registers
   always_ff @(posedge lookup_clk) begin
-    lookup_entry <= read_data[124:0];
+    lookup_entry <= read_data;
     for (int k = 0; k < 4; k++) begin
       lookup_format[k] <= cfg_desc_format[{read_data[39:38], 2'(k)}];
     end
   end
 
   assign lookup_group = lookup_entry[39:38];
-  assign lookup_used  = lookup_entry[44:41];
 
   for (genvar k = 0; k < 4; k++) begin : g_lane
     assign lookup_offset[k] = lookup_entry[45+20*k +: 6];
@@ -140,7 +137,10 @@ module vaf_rob #(
       .size   (lookup_size[k])
     );
 
-    assign lookup_has_line[k] = lookup_used[k] && lookup_format[k][3:0] < 4'd14;
+    // the fetch generator decided which lanes hold a line, from the format it read. A format written since then
+    // changes only the rows read from those lines, so every line waited for and read is one that the entry holds.
+    assign lookup_used[k]     = lookup_entry[127:125] > 3'(k);
+    assign lookup_has_line[k] = lookup_entry[41+k];
     assign lookup_end[k]      = {1'b0, lookup_offset[k]} + {2'b0, lookup_size[k]} - 7'd1;
     assign lookup_cross[k]    = lookup_end[k][6];
 

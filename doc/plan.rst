@@ -57,7 +57,7 @@ Parameters
      - up to four misses each
    * - Reorder buffer
      - 64 entries
-     - one entry per group, 125 bits used of 128
+     - one entry per group, 128 bits
    * - Line buffer
      - 128 lines
      - 64 bytes each, line number = AXI ID
@@ -201,7 +201,8 @@ from logic on registers alone.
    * - ``cfg_desc_format[15:0][5:0]``
      - configuration, fetch generator and reorder buffer
      - {components - 1, type}, read by the fetch generator for the element
-       size and again by the reorder buffer for the lookup
+       size and the lines, and again by the reorder buffer for the rows read
+       from the entry's lines and for the conversion
    * - ``free_line_valid``, ``free_line_number[6:0]``,
        ``line_alloc_ready``
      - line buffer, fetch generator

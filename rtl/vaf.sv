@@ -141,6 +141,11 @@ module vaf #(
   logic [6:0]        queue_count;
   logic [3:0]        setup_backlog;
   logic [2:0]        tokens_pending;
+  logic              hold_tokens;
+  logic [2:0]        waiting_triangles;
+  logic              token_beat;
+  logic [2:0]        tokens_next;
+  logic [2:0]        token_age_next;
   logic [8:0]        launch_count;
 
   // miss side internal
@@ -209,9 +214,14 @@ module vaf #(
     .beat_lane_launches (beat_lane_launches),
     .token_valid        (token_valid),
     .token_slot         (token_slot),
+    .hold_tokens        (hold_tokens),
+    .waiting_triangles  (waiting_triangles),
     .queue_count        (queue_count),
     .setup_backlog      (setup_backlog),
     .tokens_pending     (tokens_pending),
+    .token_beat         (token_beat),
+    .tokens_next        (tokens_next),
+    .token_age_next     (token_age_next),
     .launch_count       (launch_count)
   );
 
@@ -230,9 +240,14 @@ module vaf #(
     .beat_lane_launches (beat_lane_launches),
     .token_valid        (token_valid),
     .token_slot         (token_slot),
+    .hold_tokens        (hold_tokens),
+    .waiting_triangles  (waiting_triangles),
     .queue_count        (queue_count),
     .setup_backlog      (setup_backlog),
     .tokens_pending     (tokens_pending),
+    .token_beat         (token_beat),
+    .tokens_next        (tokens_next),
+    .token_age_next     (token_age_next),
     .launch_count       (launch_count),
     .vtx_launched       (vtx_launched),
     .setup_valid        (setup_valid),

@@ -33,10 +33,15 @@ module vaf_index_test #(
   output logic [3:0][8:0]      beat_lane_launches,
   output logic                 token_valid,
   output logic [5:0]           token_slot,
+  output logic                 hold_tokens,
+  output logic [2:0]           waiting_triangles,
 
   input  logic [6:0]           queue_count,
   input  logic [3:0]           setup_backlog,
   input  logic [2:0]           tokens_pending,
+  input  logic                 token_beat,
+  input  logic [2:0]           tokens_next,
+  input  logic [2:0]           token_age_next,
   input  logic [8:0]           launch_count
 );
 
@@ -237,14 +242,18 @@ module vaf_index_test #(
   // release and its credit is back in time. Without this a burst drains the FIFO and it never refills. Misses
   // also leave the newest slots whose tokens are not yet queued, counted as last cycle's plus the one in flight.
   logic [5:0] unplaced_bound;
+  logic       tokens_reserved;
   logic [4:0] slots_enough;
 
-  assign unplaced       = 6'(tokens_pending) + 6'(token_valid);
-  assign unplaced_bound = unplaced_before + 6'(token_valid);
-  assign reserve        = release_ahead < 6'd4 + unplaced_bound ? unplaced_bound : release_ahead - 6'd4;
+  assign unplaced        = 6'(tokens_pending) + 6'(token_valid);
+  assign unplaced_bound  = unplaced_before + 6'(token_valid);
+  assign tokens_reserved = release_ahead < 6'd4 + unplaced_bound;
+  assign reserve         = tokens_reserved ? unplaced_bound : release_ahead - 6'd4;
 
+  // a beat without misses takes no slot, so it does not wait for the reserve
   always_comb begin
-    for (int k = 0; k < 5; k++) begin
+    slots_enough[0] = 1'b1;
+    for (int k = 1; k < 5; k++) begin
       slots_enough[k] = 7'(k) + 7'(reserve) <= 7'(fifo_count);
     end
   end
@@ -637,6 +646,10 @@ module vaf_index_test #(
     return sum[4] ? 4'd15 : sum[3:0];
   endfunction
 
+  logic [2:0] waiting_next;
+  logic       token_beat_next;
+  logic [2:0] pending_writes;
+  logic [2:0] tested_writes;
   logic [3:0] finish_pending;
   logic [3:0] finish_tested;
   logic [3:0] finish_accepted;
@@ -646,8 +659,13 @@ module vaf_index_test #(
   logic       busy;
   logic       admit_next;
 
-  assign finish_pending = finish_after(setup_backlog, 4'd2, beat_writes);
-  assign finish_tested = finish_after(finish_pending, 4'd3, tested_beats);
+  // a token beat of primitive assembly takes an edge at which no triangle is written
+  assign token_beat_next = tokens_next != 3'd0 && (4'(tokens_next) + 4'd1 >= 4'(waiting_next)
+                                                   || token_age_next == 3'd7);
+  assign pending_writes = beat_writes != 3'd0 ? beat_writes : 3'(token_beat);
+  assign tested_writes = tested_beats != 3'd0 ? tested_beats : 3'(token_beat_next);
+  assign finish_pending = finish_after(setup_backlog, 4'd2, pending_writes);
+  assign finish_tested = finish_after(finish_pending, 4'd3, tested_writes);
 
   // a first beat yields at most two triangles, and a list beat at most two
   assign list_after_test = test_valid && test_first ? effective_list : !(draw_topology == TOPOLOGY_STRIP
@@ -684,12 +702,20 @@ module vaf_index_test #(
   assert property (@(posedge clk) disable iff (core_reset !== 1'b0) 9'(miss_count - launch_count) < 9'd128)
     else $error("too many misses waiting for launch");
 
+  // tokens wait for the triangles of the beat in the index test, unless they hold up its slots
+  assign waiting_next = test_valid && !tokens_reserved ? triangle_total : 3'd0;
+
+  // primitive assembly writes no token beat in the cycle after a beat is accepted while no miss is outstanding
   always_ff @(posedge clk) begin
     if (core_reset) begin
       admit <= 1'b0;
+      hold_tokens <= 1'b0;
+      waiting_triangles <= '0;
       status_busy <= 1'b0;
     end else begin
       admit <= admit_next;
+      hold_tokens <= accepting && !busy;
+      waiting_triangles <= waiting_next;
       status_busy <= busy || test_valid || !slice_ready;
     end
   end

@@ -13,10 +13,15 @@ module vaf_prim_assembly (
   input  logic [3:0][8:0] beat_lane_launches,
   input  logic            token_valid,
   input  logic [5:0]      token_slot,
+  input  logic            hold_tokens,
+  input  logic [2:0]      waiting_triangles,
 
   output logic [6:0]      queue_count,
   output logic [3:0]      setup_backlog,
   output logic [2:0]      tokens_pending,
+  output logic            token_beat,
+  output logic [2:0]      tokens_next,
+  output logic [2:0]      token_age_next,
   output logic [8:0]      launch_count,
 
   input  logic            vtx_launched,
@@ -30,6 +35,9 @@ module vaf_prim_assembly (
 
   // a token of its own needs this much room, as the next beat's triangles may follow it at once
   localparam int TOKEN_ROOM = 5;
+
+  // longest wait of a token for the triangles of the beat in the index test
+  localparam int TOKEN_WAIT = 7;
 
   // queue entry: setup beat in [26:0], launches it waits for in [35:27]
   localparam int ENTRY_WIDTH = 36;
@@ -67,10 +75,12 @@ module vaf_prim_assembly (
   // index test releases only while at most four tokens are unplaced, so five entries never overflow
   logic [4:0][5:0] pending_slot;
   logic [4:0][8:0] pending_launches;
+  logic [4:0][2:0] pending_age;
   logic [2:0]      pending_count;
 
   logic [4:0][5:0] offer_slot;
   logic [4:0][8:0] offer_launches;
+  logic [4:0][2:0] offer_age;
   logic [2:0]      offer_count;
 
   always_comb begin
@@ -78,9 +88,11 @@ module vaf_prim_assembly (
       if (3'(q) < pending_count) begin
         offer_slot[q] = pending_slot[q];
         offer_launches[q] = pending_launches[q];
+        offer_age[q] = pending_age[q];
       end else begin
         offer_slot[q] = token_slot;
         offer_launches[q] = beat_launches;
+        offer_age[q] = 3'd0;
       end
     end
     offer_count = pending_count + 3'(token_valid);
@@ -94,6 +106,7 @@ module vaf_prim_assembly (
 
   // beats written this cycle
   logic                        draw_end;
+  logic                        ripe;
   logic                        flush;
   logic                        own_beat;
   logic [2:0]                  shift;
@@ -103,9 +116,13 @@ module vaf_prim_assembly (
 
   assign draw_end = beat_valid && beat_last;
 
-  // a token alone waits one cycle for a triangle before it takes a beat of its own. Waiting longer puts it on
-  // a later beat's triangle, which then holds it for that beat's launches and delays its credit.
-  assign flush = pending_count != 3'd0 && queue_count <= 7'(DEPTH - TOKEN_ROOM);
+  // tokens wait for the triangles of the beat in the index test, which releases go on filling, so that strips
+  // and fans at one vertex a cycle send every token on a triangle. The oldest token takes a beat of its own when
+  // the waiting tokens and the one arriving fill those triangles, or after TOKEN_WAIT cycles, but not in the cycle
+  // after an index beat is accepted, because the hit latency admission counts token beats up to the next edge only.
+  assign ripe = pending_count != 3'd0 && (4'(pending_count) + 4'(token_valid) >= 4'(waiting_triangles)
+                                          || pending_age[0] == 3'(TOKEN_WAIT));
+  assign flush = ripe && !hold_tokens && queue_count <= 7'(DEPTH - TOKEN_ROOM);
   assign own_beat = triangle_total == 3'd0 && (draw_end || flush);
 
   // the newest token must ride on the last triangle, so tokens are aligned to the end when all fit
@@ -176,11 +193,24 @@ module vaf_prim_assembly (
       if (from < 3'd5) begin
         pending_slot[q] <= offer_slot[from];
         pending_launches[q] <= offer_launches[from];
+        pending_age[q] <= offer_age[from] + 3'(offer_age[from] != 3'(TOKEN_WAIT));
+      end
+    end
+  end
+
+  // token beat at this edge and tokens waiting after it, for the hit latency admission
+  always_comb begin
+    token_age_next = '0;
+    for (int q = 0; q < 5; q++) begin
+      if (placed == 3'(q)) begin
+        token_age_next = offer_age[q] + 3'(offer_age[q] != 3'(TOKEN_WAIT));
       end
     end
   end
 
   assign tokens_pending = pending_count;
+  assign tokens_next = offer_count - placed;
+  assign token_beat = flush;
 
   // queue of setup beats in four banks, so each bank takes at most one write a cycle
   logic [5:0]                  write_pointer;

@@ -469,12 +469,13 @@ are not predictable from the ports.
 Acceptance and hit latency
 --------------------------
 
-``idx_ready`` may be low in any cycle. The block stalls a beat until its
-misses can take released slots and still leave at least ``RELEASE_AHEAD`` - 4
-released (more while release tokens are on their way to the setup queue), the
-vertex queue and the setup queue have room, and, while no miss is
-outstanding, the hit-latency admission below allows it. While the launch,
-setup and AXI partners keep accepting transfers and returning credits, every
+``idx_ready`` may be low in any cycle. The block stalls a beat until the
+vertex queue and the setup queue have room and, while no miss is outstanding,
+the hit-latency admission below allows it. A beat with misses also stalls
+until they can take released slots and still leave at least
+``RELEASE_AHEAD`` - 4 released (more while release tokens are on their way to
+the setup queue). A beat without misses does not wait for released slots.
+While the launch, setup and AXI partners keep accepting transfers and returning credits, every
 beat offered is eventually accepted.
 
 A miss is outstanding from the edge that accepts its beat until the

@@ -498,8 +498,8 @@ credit count is ``SLOTS``.
 Allocation
 ----------
 
-A beat with m misses is accepted only if the FIFO holds at least m + r
-slots, where the reserve r is the larger of ``RELEASE_AHEAD`` - 4 and the
+A beat with m misses, m at least 1, is accepted only if the FIFO holds at
+least m + r slots, where the reserve r is the larger of ``RELEASE_AHEAD`` - 4 and the
 number of released slots whose tokens are not yet in the setup queue (tokens
 in the token buffer, counted from the last cycle, plus the tokens in the
 register stage). The first term makes a released slot wait for about
@@ -509,8 +509,11 @@ slot is taken again as soon as it is released, long before its credit can
 return, so vertices wait in the reorder buffer for credits (the stream run
 read 0.3). The second term keeps a slot from being allocated again before its token
 is queued, so no triangle that names the new vertex can go out ahead of the
-token. Besides the slots, a beat needs ``vq_room`` when it has a miss and room
-in the setup queue for its beats and for those already in flight.
+token. A beat without misses takes no slot and does not wait for the reserve,
+so all-hit beats keep their latency while releases refill the FIFO after
+``RELEASE_AHEAD`` is raised. Besides the slots, a beat needs ``vq_room`` when it
+has a miss and room in the setup queue for its beats and for those already in
+flight.
 
 Release
 -------
@@ -540,11 +543,20 @@ A token waits in the five-entry token buffer of primitive assembly for a
 triangle to ride on. The tokens of a cycle ride on the triangles of the beat
 arriving with them, the newest on the last triangle, so no token goes out
 ahead of a triangle formed before its release. Tokens that find no triangle
-wait, and a token that has waited one cycle takes a setup beat of its own when
-no triangle arrives and the queue has room for five beats. An end of draw
-without a triangle takes a beat of its own and carries the oldest waiting
-token. Riding on triangles keeps the setup port at one beat per triangle, so
-strips and lists at one vertex per cycle do not overload it.
+wait for the triangles of the beat in the index test, which the index test
+counts in a register. The count is zero while waiting tokens set the reserve,
+so that they never hold up that beat's slots. The oldest token takes a setup
+beat of its own when the waiting tokens and the one arriving fill those
+triangles, or after seven cycles. It does so only when no triangle arrives,
+the queue has room for five beats, and no beat was accepted at the last edge
+while no miss was outstanding, because the hit-latency admission counts token
+beats only up to the edge after its decision. While a strip or fan beat of
+four misses waits for its slots, the four releases that free them fill its four
+triangles, so at one vertex per cycle every token rides and the setup port
+carries one beat per triangle. A list beat forms fewer triangles than it
+releases slots, so its older tokens still leave alone after one cycle. An end
+of draw without a triangle takes a beat of its own and carries the oldest
+waiting token.
 
 Every setup queue entry carries a launch count, and it leaves the queue only
 when the number of vertices launched (``launch_count`` plus a

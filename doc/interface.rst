@@ -475,9 +475,11 @@ vertex queue and the setup queue have room and, while no miss is outstanding,
 the hit-latency admission below allows it. A beat with misses also stalls
 until they can take released slots and still leave at least
 ``RELEASE_AHEAD`` - 4 released (more while release tokens are on their way to
-the setup queue). A beat without misses does not wait for released slots.
-While the launch, setup and AXI partners keep accepting transfers and returning credits, every
-beat offered is eventually accepted.
+the setup queue). A beat without misses does not wait for released slots. A
+beat transferred on the port may wait in the block's input register until
+these conditions let the index test take it. While the launch, setup and AXI
+partners keep accepting transfers and returning credits, every beat offered is
+eventually accepted.
 
 A miss is outstanding from the edge that accepts its beat until the
 ``launch_last`` transfer of its vertex. When the beat has no miss,
@@ -577,7 +579,8 @@ in s, and only after the ``launch_last`` transfer, in an earlier cycle, of
 every vertex that missed before the release, that vertex included. After the
 token, no triangle names s until a new vertex has been launched into it.
 Tokens are sent in the order of release. A token rides on a beat that carries
-a triangle formed at or after its release, or on a beat of its own, which may
+a triangle formed at or after its release (a triangle is formed in the cycle in
+which its beat passes the index test), or on a beat of its own, which may
 also carry an end of draw, so the number of tokens on the port does not
 follow the triangles one to one. A slot stays live, with no token, until
 later misses make the block release it, so a vertex may stay in the shader's

@@ -655,6 +655,7 @@ module vaf_tb;
 
   task automatic test_stream();
     bit [39:0] bases [4];
+    string names [3];
     bit [31:0] values[$];
     bit none[$];
     int first_vertex;
@@ -664,6 +665,7 @@ module vaf_tb;
     bases[1] = 40'h00_0020_0004;
     bases[2] = 40'h00_0030_0008;
     bases[3] = 40'h00_0040_000C;
+    names = '{"list", "strip", "fan"};
     start_run(CORE_RESET_MIN + 4, 10);
     l2_order = 0;
     l2_latency_min = 32;
@@ -671,22 +673,26 @@ module vaf_tb;
     credit_delay_min = CREDIT_RETURN;
     credit_delay_max = CREDIT_RETURN;
     worst = 1.0e9;
-    for (int b = 0; b < 4; b++) begin
-      wait_drained();
-      wait_not_busy();
-      apb_queue::configure_stream(bases[b], 4);
-      apb_sync();
-      index_stream::sequence_values(values, 32'(1000 * b), 256);
-      first_vertex = vertex_cycles.size();
-      index_stream::push_draw(values, none, 0, 0, 1, 1, 0);
-      wait_drained();
-      rate = model::window_rate(vertex_cycles, first_vertex + 64, first_vertex + 248);
-      $display("stream base %h: %0.4f vertices per cycle", bases[b], rate);
-      if (rate < 1.0) begin
-        fail($sformatf("stream at base %h sustains %0.4f vertices per cycle, below one", bases[b], rate));
-      end
-      if (rate < worst) begin
-        worst = rate;
+
+    // every topology at every base: a strip or a fan forms a triangle and releases a slot each cycle
+    for (int t = 0; t < 3; t++) begin
+      for (int b = 0; b < 4; b++) begin
+        wait_drained();
+        wait_not_busy();
+        apb_queue::configure_stream(bases[b], 4);
+        apb_sync();
+        index_stream::sequence_values(values, 32'(1000 * b + 10000 * t), 256);
+        first_vertex = vertex_cycles.size();
+        index_stream::push_draw(values, none, t, 0, 1, 1, 0);
+        wait_drained();
+        rate = model::window_rate(vertex_cycles, first_vertex + 64, first_vertex + 248);
+        $display("stream %s at base %h: %0.4f vertices per cycle", names[t], bases[b], rate);
+        if (rate < 1.0) begin
+          fail($sformatf("stream as a %s at base %h sustains %0.4f vertices per cycle, below one", names[t], bases[b], rate));
+        end
+        if (rate < worst) begin
+          worst = rate;
+        end
       end
     end
     final_checks();

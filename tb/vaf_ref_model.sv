@@ -960,7 +960,8 @@ package vaf_ref_model;
             fail("triangle sent in the cycle its last index was accepted");
           end
           latency = int'(cycle - item.accept_cycle);
-          if (item.tag > 0) begin
+          // the limit holds only when the last launch was three edges or more before the beat
+          if (item.tag > 0 && (vertex_cycles.size() == 0 || vertex_cycles[$] + 2 < item.accept_cycle)) begin
             hit_triangles_measured++;
             if (latency > worst_hit_latency) begin
               worst_hit_latency = latency;

@@ -771,7 +771,80 @@ module vaf_tb;
     hit_phase = 0;
   endtask
 
+  // all-hit beats while RELEASE_AHEAD is raised from low to high. After a core reset the hit set is the first four
+  // misses and the fillers follow, all of them live, so every beat hits until the raise. The releases that follow may
+  // take a slot of the hit set between two beats, and the triangles around such a miss are not held to the limit.
+  task automatic release_raise_hits(input int topology_code, input int low, input int high, input int fillers, input int delay,
+                                    input bit rotating);
+    bit [31:0] warm[$];
+    bit [31:0] values[$];
+    bit [31:0] order[$];
+    bit taken [bit [31:0]];
+    bit [31:0] value;
+    bit none[$];
+    int beats_before;
+    int measured;
+    int launched;
+    string names [3];
+    names = '{"list", "strip", "fan"};
+    wait_drained();
+    wait_not_busy();
+    pulse_core_reset(CORE_RESET_MIN);
+    apb_queue::set_descriptor(0, 40'h7000, 4, 9, 1, 0);
+    apb_queue::set_release_ahead(low);
+    apb_sync();
+    credit_delay_min = 1;
+    credit_delay_max = CREDIT_RETURN;
+    while (warm.size() < 4 + fillers) begin
+      value = $urandom;
+      if (!taken.exists(value)) begin
+        taken[value] = 1;
+        warm.push_back(value);
+      end
+    end
+    index_stream::clear_knobs();
+    index_stream::push_draw(warm, none, topology_code, 0, 1, 0, 0);
+    wait_drained();
+    repeat (10) @(posedge clk);
+
+    // about 160 triangles of the hit set, a beat offered at every edge, and the raise 20 to 60 cycles after the first
+    // beat is taken
+    hit_phase = 1;
+    for (int b = 0; b < (topology_code == 0 ? 120 : 40); b++) begin
+      order = '{warm[0], warm[1], warm[2], warm[3]};
+      if (rotating) begin
+        for (int r = 0; r < b % 4; r++) begin
+          order.push_back(order.pop_front());
+        end
+      end else begin
+        order.shuffle();
+      end
+      foreach (order[k]) begin
+        values.push_back(order[k]);
+      end
+    end
+    beats_before = beats_accepted;
+    index_stream::push_draw(values, none, topology_code, 5, 0, 1, 0);
+    while (beats_accepted == beats_before) begin
+      @(posedge clk);
+    end
+    repeat (delay) @(posedge clk);
+    hit_phase = 0;
+    measured = hit_triangles_measured;
+    launched = vertices_completed;
+    apb_queue::set_release_ahead(high);
+    apb_sync();
+    wait_drained();
+    $display("RELEASE_AHEAD %0d to %0d during all-hit %s beats: %0d triangles measured after the raise, %0d misses", low, high,
+             names[topology_code], hit_triangles_measured - measured, vertices_completed - launched);
+    if (hit_triangles_measured == measured) begin
+      fail($sformatf("testbench: no all-hit triangle was measured after RELEASE_AHEAD went from %0d to %0d", low, high));
+    end
+  endtask
+
   task automatic test_hits();
+    int low;
+    int high;
     real rate;
     real worst;
     start_run(CORE_RESET_MIN + 4, 10);
@@ -790,6 +863,16 @@ module vaf_tb;
       fresh_slot_hits(20, lead, lead % 3);
       fresh_slot_hits(4, lead, (lead + 1) % 3);
     end
+
+    // RELEASE_AHEAD raised during all-hit beats, first from 4 to 20 under a fan of 16, then at random
+    release_raise_hits(2, 4, 20, 12, $urandom_range(20, 60), 1);
+    for (int round = 0; round < 8; round++) begin
+      low = $urandom_range(4, 12);
+      high = $urandom_range(low + 1, SLOTS - 4);
+      release_raise_hits(round % 3, low, high, $urandom_range(SLOTS - 3 - high, SLOTS - 4 - low), $urandom_range(20, 60), 0);
+    end
+    apb_queue::set_release_ahead(20);
+    apb_sync();
     statistics_wrap_check();
     statistics_setup_held();
     final_checks();

@@ -121,6 +121,13 @@ package vaf_ref_model;
   int current_match_count = 0;
   int current_match_draw [4];
   int current_match_position [4];
+  longint unsigned current_accept_cycle = 0;
+
+  // DESC_FORMAT writes in progress, and the edge at which the last one of each descriptor completed
+  bit format_writing [16];
+  longint unsigned format_written [16];
+  int unchecked_results = 0;
+  int checked_results = 0;
 
   int vertices_started = 0;
   int vertices_completed = 0;
@@ -609,6 +616,31 @@ package vaf_ref_model;
       return data;
     endfunction
 
+    static function void format_write_start(bit [11:0] address);
+      if (address[11:8] == 4'h1 && address[3:2] == 2'd3) begin
+        format_writing[address[7:4]] = 1;
+      end
+    endfunction
+
+    static function void format_write_done(bit [11:0] address);
+      if (address[11:8] == 4'h1 && address[3:2] == 2'd3) begin
+        format_writing[address[7:4]] = 0;
+        format_written[address[7:4]] = cycle;
+      end
+    endfunction
+
+    // lanes whose format was written while the vertex was in flight; their data is undefined
+    static function bit [3:0] free_lanes(int group, int count);
+      bit [3:0] free;
+      int a;
+      free = 0;
+      for (int k = 0; k < 4; k++) begin
+        a = 4 * group + k;
+        free[k] = a < count && (format_writing[a] || format_written[a] >= current_accept_cycle);
+      end
+      return free;
+    endfunction
+
     static function int group_count();
       return (int'(attr_count) + 3) / 4;
     endfunction
@@ -827,6 +859,7 @@ package vaf_ref_model;
       int groups;
       int expected_slot;
       bit [511:0] expected;
+      bit [3:0] free;
       groups = group_count();
       last_progress = cycle;
       if (trace) begin
@@ -860,6 +893,12 @@ package vaf_ref_model;
           fail($sformatf("launch of index %h does not follow the order of misses in the index stream", index));
         end
         update_pending();
+        current_accept_cycle = cycle;
+        for (int i = 0; i < current_match_count; i++) begin
+          if (entries[current_match_position[i]].accept_cycle < current_accept_cycle) begin
+            current_accept_cycle = entries[current_match_position[i]].accept_cycle;
+          end
+        end
         launch_in_vertex = 1;
         launch_next_group = 0;
         current_slot = slot;
@@ -870,12 +909,13 @@ package vaf_ref_model;
       if (int'(group) != launch_next_group) begin
         fail($sformatf("index %h launched group %0d, expected group %0d", current_index, group, launch_next_group));
       end
+      free = free_lanes(int'(group), int'(attr_count));
       expected = expected_group(current_index, int'(group));
-      if (data !== expected) begin
-        for (int k = 0; k < 4; k++) begin
-          if (data[128*k +: 128] !== expected[128*k +: 128]) begin
-            fail($sformatf("index %h group %0d lane %0d (attribute %0d): data %h, expected %h", current_index, group, k, 4 * group + k, data[128*k +: 128], expected[128*k +: 128]));
-          end
+      unchecked_results += $countones(free);
+      checked_results += (int'(group) < int'(attr_count) / 4 ? 4 : int'(attr_count) % 4) - $countones(free);
+      for (int k = 0; k < 4; k++) begin
+        if (!free[k] && data[128*k +: 128] !== expected[128*k +: 128]) begin
+          fail($sformatf("index %h group %0d lane %0d (attribute %0d): data %h, expected %h", current_index, group, k, 4 * group + k, data[128*k +: 128], expected[128*k +: 128]));
         end
       end
       if (last != (int'(group) == groups - 1)) begin

@@ -315,6 +315,7 @@ module vaf_tb;
 
   function automatic void check_write(apb_request_t request, bit slverr, bit cut, longint unsigned start, longint unsigned finish);
     bit expected;
+    model::format_write_done(request.address);
     if (model::is_counter(request.address)) begin
       if (!cut && slverr !== 1'b0) begin
         fail($sformatf("write of %h to counter %h set apb_slverr", request.data, request.address));
@@ -423,6 +424,9 @@ module vaf_tb;
       end
       start = cycle;
       started_in_core_reset = rst_n === 1'b0;
+      if (request.write) begin
+        model::format_write_start(request.address);
+      end
 
       // setup phase, then wait states until apb_ready; presetn low abandons the access
       @(posedge pclk);
@@ -949,6 +953,60 @@ module vaf_tb;
     final_checks();
   endtask
 
+  function automatic bit [31:0] random_format();
+    int type_code;
+    type_code = $urandom_range(99) < 30 ? $urandom_range(14, 15) : $urandom_range(13);
+    return {12'd0, 12'($urandom_range(255)), 2'b00, 2'($urandom), 4'(type_code)};
+  endfunction
+
+  // DESC_FORMAT of attributes 0 to 7 rewritten about every 50 cycles while vertices are in flight, from and to the
+  // reserved types too. The model leaves only the rewritten attribute of a vertex in flight unchecked.
+  task automatic formats_in_flight();
+    bit [31:0] values[$];
+    bit none[$];
+    bit [31:0] format;
+    int strides [8];
+    int n;
+    int writes;
+    int checked;
+    int unchecked;
+    strides = '{0, 4, 8, 12, 16, 24, 64, 100};
+    memory_special = 0;
+    l2_order = 2;
+    l2_latency_min = 10;
+    l2_latency_max = 120;
+    writes = 0;
+    checked = checked_results;
+    unchecked = unchecked_results;
+    for (int phase = 0; phase < 3; phase++) begin
+      wait_drained();
+      wait_not_busy();
+      apb_queue::set_attr_count($urandom_range(2, 8));
+      for (int d = 0; d < 8; d++) begin
+        format = random_format();
+        apb_queue::set_descriptor(d, {8'h3E, 32'($urandom)}, strides[$urandom_range(7)], format[3:0], format[5:4] + 1, format[19:8]);
+      end
+      apb_sync();
+      launch_ready_percent = 70;
+      index_stream::hole_percent = 10;
+      index_stream::gap_max = 1;
+      index_stream::stream_values(values, 32'(100000 * phase), 1200, 20, 1, 30);
+      index_stream::push_draw(values, none, phase, 0, 1, 1, 0);
+      index_stream::clear_knobs();
+      while (source_busy()) begin
+        repeat ($urandom_range(10)) @(posedge clk);
+        n = $urandom_range(7);
+        apb_queue::write(12'h10C + 12'(16 * n), random_format());
+        apb_sync();
+        writes++;
+      end
+      wait_drained();
+      launch_ready_percent = 100;
+    end
+    $display("formats in flight: %0d format writes during traffic, %0d attribute results checked, %0d left unchecked after a write", writes,
+             checked_results - checked, unchecked_results - unchecked);
+  endtask
+
   task automatic test_formats();
     int strides [16];
     bit [39:0] bases [16];
@@ -1027,6 +1085,7 @@ module vaf_tb;
       wait_drained();
       wait_not_busy();
     end
+    formats_in_flight();
     final_checks();
   endtask
 

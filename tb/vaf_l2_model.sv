@@ -207,7 +207,7 @@ module vaf_l2_model (
         waiting_payload = {axi_araddr, axi_arid, axi_arlen, axi_arsize};
       end
 
-      axi_arready <= cycle >= l2_arready_hold_until && $urandom_range(99) < l2_arready_percent;
+      axi_arready <= cycle >= l2_arready_hold_until && l2_reads < l2_read_limit && $urandom_range(99) < l2_arready_percent;
 
       // next read data beat
       if (!presenting) begin

@@ -123,6 +123,18 @@ package vaf_ref_model;
   int current_match_position [4];
   longint unsigned current_accept_cycle = 0;
 
+  // while ATTR_COUNT is written with vertices in flight, each vertex is held whole and judged against both counts
+  bit attr_count_doubt = 0;
+  int attr_count_old = 0;
+  int attr_count_new = 0;
+  int held_beats = 0;
+  bit [511:0] held_data [4];
+  int held_group [4];
+  bit held_last [4];
+  int misfit_vertices = 0;
+  int fit_old_vertices = 0;
+  int fit_new_vertices = 0;
+
   // DESC_FORMAT writes in progress, and the edge at which the last one of each descriptor completed
   bit format_writing [16];
   longint unsigned format_written [16];
@@ -154,6 +166,7 @@ package vaf_ref_model;
   int l2_latency_max = 32;
   int l2_arready_percent = 100;
   longint unsigned l2_arready_hold_until = 0;
+  int l2_read_limit = 32'h7FFF_FFFF;
   int l2_gap_percent = 0;
   int l2_outstanding = 0;
   int l2_reads = 0;
@@ -603,13 +616,13 @@ package vaf_ref_model;
       return convert_element(format, bytes);
     endfunction
 
-    static function bit [511:0] expected_group(bit [31:0] index, int group);
+    static function bit [511:0] expected_group(bit [31:0] index, int group, int count);
       bit [511:0] data;
       int a;
       data = 0;
       for (int k = 0; k < 4; k++) begin
         a = 4 * group + k;
-        if (a < int'(attr_count)) begin
+        if (a < count) begin
           data[128*k +: 128] = expected_attribute(a, index);
         end
       end
@@ -639,6 +652,64 @@ package vaf_ref_model;
         free[k] = a < count && (format_writing[a] || format_written[a] >= current_accept_cycle);
       end
       return free;
+    endfunction
+
+    static function bit [511:0] lanes_cleared(bit [511:0] data, bit [3:0] lanes);
+      for (int k = 0; k < 4; k++) begin
+        if (lanes[k]) begin
+          data[128*k +: 128] = 0;
+        end
+      end
+      return data;
+    endfunction
+
+    static function bit held_fits(int count);
+      int groups;
+      bit [3:0] free;
+      groups = (count + 3) / 4;
+      if (held_beats != groups) begin
+        return 0;
+      end
+      for (int i = 0; i < held_beats; i++) begin
+        free = free_lanes(i, count);
+        if (held_group[i] != i || held_last[i] != (i == groups - 1)
+            || lanes_cleared(held_data[i], free) !== lanes_cleared(expected_group(current_index, i, count), free)) begin
+          return 0;
+        end
+      end
+      return 1;
+    endfunction
+
+    // a vertex launched across an ATTR_COUNT write must carry the old count or the new one in every group
+    static function void judge_held_vertex();
+      int counts [2];
+      bit [511:0] expected;
+      counts = '{attr_count_old, attr_count_new};
+      if (held_fits(attr_count_old)) begin
+        fit_old_vertices++;
+        return;
+      end
+      if (held_fits(attr_count_new)) begin
+        fit_new_vertices++;
+        return;
+      end
+      misfit_vertices++;
+      fail($sformatf("index %h launched as %0d groups that fit neither the old ATTR_COUNT %0d nor the new %0d", current_index, held_beats,
+                     attr_count_old, attr_count_new));
+      for (int i = 0; i < held_beats; i++) begin
+        $display("  group %0d launch_last %0b", held_group[i], held_last[i]);
+        foreach (counts[c]) begin
+          if (i < (counts[c] + 3) / 4) begin
+            expected = expected_group(current_index, i, counts[c]);
+            for (int k = 0; k < 4; k++) begin
+              if (held_data[i][128*k +: 128] !== expected[128*k +: 128]) begin
+                $display("    lane %0d (attribute %0d): data %h, with ATTR_COUNT %0d expected %h", k, 4 * i + k, held_data[i][128*k +: 128], counts[c],
+                         expected[128*k +: 128]);
+              end
+            end
+          end
+        end
+      end
     endfunction
 
     static function int group_count();
@@ -860,6 +931,7 @@ package vaf_ref_model;
       int expected_slot;
       bit [511:0] expected;
       bit [3:0] free;
+      bit complete;
       groups = group_count();
       last_progress = cycle;
       if (trace) begin
@@ -901,28 +973,42 @@ package vaf_ref_model;
         end
         launch_in_vertex = 1;
         launch_next_group = 0;
+        held_beats = 0;
         current_slot = slot;
         current_index = index;
       end else if (int'(slot) != current_slot || index != current_index) begin
         fail($sformatf("group %0d names slot %0d index %h inside the vertex of slot %0d index %h", group, slot, index, current_slot, current_index));
       end
-      if (int'(group) != launch_next_group) begin
-        fail($sformatf("index %h launched group %0d, expected group %0d", current_index, group, launch_next_group));
-      end
-      free = free_lanes(int'(group), int'(attr_count));
-      expected = expected_group(current_index, int'(group));
-      unchecked_results += $countones(free);
-      checked_results += (int'(group) < int'(attr_count) / 4 ? 4 : int'(attr_count) % 4) - $countones(free);
-      for (int k = 0; k < 4; k++) begin
-        if (!free[k] && data[128*k +: 128] !== expected[128*k +: 128]) begin
-          fail($sformatf("index %h group %0d lane %0d (attribute %0d): data %h, expected %h", current_index, group, k, 4 * group + k, data[128*k +: 128], expected[128*k +: 128]));
+      if (attr_count_doubt) begin
+        held_data[held_beats] = data;
+        held_group[held_beats] = int'(group);
+        held_last[held_beats] = last;
+        held_beats++;
+        if (!last && held_beats < 4) begin
+          return;
         end
-      end
-      if (last != (int'(group) == groups - 1)) begin
-        fail($sformatf("index %h group %0d: launch_last %0b with %0d groups per vertex", current_index, group, last, groups));
+        judge_held_vertex();
+        complete = 1;
+      end else begin
+        if (int'(group) != launch_next_group) begin
+          fail($sformatf("index %h launched group %0d, expected group %0d", current_index, group, launch_next_group));
+        end
+        free = free_lanes(int'(group), int'(attr_count));
+        expected = expected_group(current_index, int'(group), int'(attr_count));
+        unchecked_results += $countones(free);
+        checked_results += (int'(group) < int'(attr_count) / 4 ? 4 : int'(attr_count) % 4) - $countones(free);
+        for (int k = 0; k < 4; k++) begin
+          if (!free[k] && data[128*k +: 128] !== expected[128*k +: 128]) begin
+            fail($sformatf("index %h group %0d lane %0d (attribute %0d): data %h, expected %h", current_index, group, k, 4 * group + k, data[128*k +: 128], expected[128*k +: 128]));
+          end
+        end
+        if (last != (int'(group) == groups - 1)) begin
+          fail($sformatf("index %h group %0d: launch_last %0b with %0d groups per vertex", current_index, group, last, groups));
+        end
+        complete = last || int'(group) + 1 >= groups;
       end
       launch_next_group = int'(group) + 1;
-      if (last || launch_next_group >= groups) begin
+      if (complete) begin
         if (current_slot < SLOTS) begin
           slot_live[current_slot] = 1;
           slot_index[current_slot] = current_index;

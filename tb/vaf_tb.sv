@@ -1971,6 +1971,55 @@ module vaf_tb;
     draw_boundaries::report();
   endtask
 
+  // ATTR_COUNT written from 10 to 3 after the block has issued k reads for a beat of four vertices (k = 1 to 40),
+  // with AR held low from the k-th read until the write has completed. Every attribute needs a line of its own, so
+  // the write lands between the groups of some vertex.
+  task automatic attr_count_in_flight();
+    int misfits;
+    int waited;
+    wait_drained();
+    wait_not_busy();
+    l2_order = 0;
+    l2_latency_min = 32;
+    l2_latency_max = 32;
+    for (int n = 0; n < 12; n++) begin
+      apb_queue::set_descriptor(n, 40'(n + 1) << 32, 2048, 9, 4, 0);
+    end
+    for (int k = 1; k <= 40; k++) begin
+      wait_drained();
+      wait_not_busy();
+      apb_queue::set_attr_count(10);
+      apb_sync();
+      misfits = misfit_vertices;
+      l2_read_limit = l2_reads + k;
+      index_stream::push_beat(1000, 1001, 1002, 1003, 4'hF, 4'h0, 0, 1, 1);
+      waited = 0;
+      while (l2_reads < l2_read_limit && waited < 2000) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (l2_reads < l2_read_limit) begin
+        fail($sformatf("testbench: only %0d of %0d line reads issued for four vertices of ten attributes", l2_reads + k - l2_read_limit, k));
+      end
+      attr_count_old = 10;
+      attr_count_new = 3;
+      attr_count_doubt = 1;
+      apb_queue::set_attr_count(3);
+      apb_sync();
+      l2_read_limit = 32'h7FFF_FFFF;
+      wait_drained();
+      attr_count_doubt = 0;
+      if (misfit_vertices != misfits) begin
+        $display("ATTR_COUNT written after %0d reads: %0d vertices fit neither count", k, misfit_vertices - misfits);
+      end
+    end
+    $display("ATTR_COUNT written in flight: %0d vertices with the old count, %0d with the new, %0d with neither", fit_old_vertices,
+             fit_new_vertices, misfit_vertices);
+    wait_not_busy();
+    apb_queue::set_attr_count(1);
+    apb_sync();
+  endtask
+
   task automatic test_draws();
     bit [31:0] values[$];
     bit none[$];
@@ -2043,6 +2092,7 @@ module vaf_tb;
     apb_queue::set_attr_count(1);
     apb_sync();
     index_stream::push_draw(values, none, 2, 0, 1, 1, 0);
+    attr_count_in_flight();
     boundary_directed();
     boundary_random();
     final_checks();

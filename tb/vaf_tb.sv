@@ -315,6 +315,7 @@ module vaf_tb;
 
   function automatic void check_write(apb_request_t request, bit slverr, bit cut, longint unsigned start, longint unsigned finish);
     bit expected;
+    model::format_write_done(request.address);
     if (model::is_counter(request.address)) begin
       if (!cut && slverr !== 1'b0) begin
         fail($sformatf("write of %h to counter %h set apb_slverr", request.data, request.address));
@@ -423,6 +424,9 @@ module vaf_tb;
       end
       start = cycle;
       started_in_core_reset = rst_n === 1'b0;
+      if (request.write) begin
+        model::format_write_start(request.address);
+      end
 
       // setup phase, then wait states until apb_ready; presetn low abandons the access
       @(posedge pclk);
@@ -655,6 +659,7 @@ module vaf_tb;
 
   task automatic test_stream();
     bit [39:0] bases [4];
+    string names [3];
     bit [31:0] values[$];
     bit none[$];
     int first_vertex;
@@ -664,6 +669,7 @@ module vaf_tb;
     bases[1] = 40'h00_0020_0004;
     bases[2] = 40'h00_0030_0008;
     bases[3] = 40'h00_0040_000C;
+    names = '{"list", "strip", "fan"};
     start_run(CORE_RESET_MIN + 4, 10);
     l2_order = 0;
     l2_latency_min = 32;
@@ -671,22 +677,26 @@ module vaf_tb;
     credit_delay_min = CREDIT_RETURN;
     credit_delay_max = CREDIT_RETURN;
     worst = 1.0e9;
-    for (int b = 0; b < 4; b++) begin
-      wait_drained();
-      wait_not_busy();
-      apb_queue::configure_stream(bases[b], 4);
-      apb_sync();
-      index_stream::sequence_values(values, 32'(1000 * b), 256);
-      first_vertex = vertex_cycles.size();
-      index_stream::push_draw(values, none, 0, 0, 1, 1, 0);
-      wait_drained();
-      rate = model::window_rate(vertex_cycles, first_vertex + 64, first_vertex + 248);
-      $display("stream base %h: %0.4f vertices per cycle", bases[b], rate);
-      if (rate < 1.0) begin
-        fail($sformatf("stream at base %h sustains %0.4f vertices per cycle, below one", bases[b], rate));
-      end
-      if (rate < worst) begin
-        worst = rate;
+
+    // every topology at every base: a strip or a fan forms a triangle and releases a slot each cycle
+    for (int t = 0; t < 3; t++) begin
+      for (int b = 0; b < 4; b++) begin
+        wait_drained();
+        wait_not_busy();
+        apb_queue::configure_stream(bases[b], 4);
+        apb_sync();
+        index_stream::sequence_values(values, 32'(1000 * b + 10000 * t), 256);
+        first_vertex = vertex_cycles.size();
+        index_stream::push_draw(values, none, t, 0, 1, 1, 0);
+        wait_drained();
+        rate = model::window_rate(vertex_cycles, first_vertex + 64, first_vertex + 248);
+        $display("stream %s at base %h: %0.4f vertices per cycle", names[t], bases[b], rate);
+        if (rate < 1.0) begin
+          fail($sformatf("stream as a %s at base %h sustains %0.4f vertices per cycle, below one", names[t], bases[b], rate));
+        end
+        if (rate < worst) begin
+          worst = rate;
+        end
       end
     end
     final_checks();
@@ -765,7 +775,80 @@ module vaf_tb;
     hit_phase = 0;
   endtask
 
+  // all-hit beats while RELEASE_AHEAD is raised from low to high. After a core reset the hit set is the first four
+  // misses and the fillers follow, all of them live, so every beat hits until the raise. The releases that follow may
+  // take a slot of the hit set between two beats, and the triangles around such a miss are not held to the limit.
+  task automatic release_raise_hits(input int topology_code, input int low, input int high, input int fillers, input int delay,
+                                    input bit rotating);
+    bit [31:0] warm[$];
+    bit [31:0] values[$];
+    bit [31:0] order[$];
+    bit taken [bit [31:0]];
+    bit [31:0] value;
+    bit none[$];
+    int beats_before;
+    int measured;
+    int launched;
+    string names [3];
+    names = '{"list", "strip", "fan"};
+    wait_drained();
+    wait_not_busy();
+    pulse_core_reset(CORE_RESET_MIN);
+    apb_queue::set_descriptor(0, 40'h7000, 4, 9, 1, 0);
+    apb_queue::set_release_ahead(low);
+    apb_sync();
+    credit_delay_min = 1;
+    credit_delay_max = CREDIT_RETURN;
+    while (warm.size() < 4 + fillers) begin
+      value = $urandom;
+      if (!taken.exists(value)) begin
+        taken[value] = 1;
+        warm.push_back(value);
+      end
+    end
+    index_stream::clear_knobs();
+    index_stream::push_draw(warm, none, topology_code, 0, 1, 0, 0);
+    wait_drained();
+    repeat (10) @(posedge clk);
+
+    // about 160 triangles of the hit set, a beat offered at every edge, and the raise 20 to 60 cycles after the first
+    // beat is taken
+    hit_phase = 1;
+    for (int b = 0; b < (topology_code == 0 ? 120 : 40); b++) begin
+      order = '{warm[0], warm[1], warm[2], warm[3]};
+      if (rotating) begin
+        for (int r = 0; r < b % 4; r++) begin
+          order.push_back(order.pop_front());
+        end
+      end else begin
+        order.shuffle();
+      end
+      foreach (order[k]) begin
+        values.push_back(order[k]);
+      end
+    end
+    beats_before = beats_accepted;
+    index_stream::push_draw(values, none, topology_code, 5, 0, 1, 0);
+    while (beats_accepted == beats_before) begin
+      @(posedge clk);
+    end
+    repeat (delay) @(posedge clk);
+    hit_phase = 0;
+    measured = hit_triangles_measured;
+    launched = vertices_completed;
+    apb_queue::set_release_ahead(high);
+    apb_sync();
+    wait_drained();
+    $display("RELEASE_AHEAD %0d to %0d during all-hit %s beats: %0d triangles measured after the raise, %0d misses", low, high,
+             names[topology_code], hit_triangles_measured - measured, vertices_completed - launched);
+    if (hit_triangles_measured == measured) begin
+      fail($sformatf("testbench: no all-hit triangle was measured after RELEASE_AHEAD went from %0d to %0d", low, high));
+    end
+  endtask
+
   task automatic test_hits();
+    int low;
+    int high;
     real rate;
     real worst;
     start_run(CORE_RESET_MIN + 4, 10);
@@ -784,6 +867,16 @@ module vaf_tb;
       fresh_slot_hits(20, lead, lead % 3);
       fresh_slot_hits(4, lead, (lead + 1) % 3);
     end
+
+    // RELEASE_AHEAD raised during all-hit beats, first from 4 to 20 under a fan of 16, then at random
+    release_raise_hits(2, 4, 20, 12, $urandom_range(20, 60), 1);
+    for (int round = 0; round < 8; round++) begin
+      low = $urandom_range(4, 12);
+      high = $urandom_range(low + 1, SLOTS - 4);
+      release_raise_hits(round % 3, low, high, $urandom_range(SLOTS - 3 - high, SLOTS - 4 - low), $urandom_range(20, 60), 0);
+    end
+    apb_queue::set_release_ahead(20);
+    apb_sync();
     statistics_wrap_check();
     statistics_setup_held();
     final_checks();
@@ -858,6 +951,60 @@ module vaf_tb;
     $display("FIGURE virus_window_start_ns %0.3f", window_start_ns);
     $display("FIGURE virus_window_end_ns %0.3f", window_end_ns);
     final_checks();
+  endtask
+
+  function automatic bit [31:0] random_format();
+    int type_code;
+    type_code = $urandom_range(99) < 30 ? $urandom_range(14, 15) : $urandom_range(13);
+    return {12'd0, 12'($urandom_range(255)), 2'b00, 2'($urandom), 4'(type_code)};
+  endfunction
+
+  // DESC_FORMAT of attributes 0 to 7 rewritten about every 50 cycles while vertices are in flight, from and to the
+  // reserved types too. The model leaves only the rewritten attribute of a vertex in flight unchecked.
+  task automatic formats_in_flight();
+    bit [31:0] values[$];
+    bit none[$];
+    bit [31:0] format;
+    int strides [8];
+    int n;
+    int writes;
+    int checked;
+    int unchecked;
+    strides = '{0, 4, 8, 12, 16, 24, 64, 100};
+    memory_special = 0;
+    l2_order = 2;
+    l2_latency_min = 10;
+    l2_latency_max = 120;
+    writes = 0;
+    checked = checked_results;
+    unchecked = unchecked_results;
+    for (int phase = 0; phase < 3; phase++) begin
+      wait_drained();
+      wait_not_busy();
+      apb_queue::set_attr_count($urandom_range(2, 8));
+      for (int d = 0; d < 8; d++) begin
+        format = random_format();
+        apb_queue::set_descriptor(d, {8'h3E, 32'($urandom)}, strides[$urandom_range(7)], format[3:0], format[5:4] + 1, format[19:8]);
+      end
+      apb_sync();
+      launch_ready_percent = 70;
+      index_stream::hole_percent = 10;
+      index_stream::gap_max = 1;
+      index_stream::stream_values(values, 32'(100000 * phase), 1200, 20, 1, 30);
+      index_stream::push_draw(values, none, phase, 0, 1, 1, 0);
+      index_stream::clear_knobs();
+      while (source_busy()) begin
+        repeat ($urandom_range(10)) @(posedge clk);
+        n = $urandom_range(7);
+        apb_queue::write(12'h10C + 12'(16 * n), random_format());
+        apb_sync();
+        writes++;
+      end
+      wait_drained();
+      launch_ready_percent = 100;
+    end
+    $display("formats in flight: %0d format writes during traffic, %0d attribute results checked, %0d left unchecked after a write", writes,
+             checked_results - checked, unchecked_results - unchecked);
   endtask
 
   task automatic test_formats();
@@ -938,6 +1085,7 @@ module vaf_tb;
       wait_drained();
       wait_not_busy();
     end
+    formats_in_flight();
     final_checks();
   endtask
 
@@ -1823,6 +1971,55 @@ module vaf_tb;
     draw_boundaries::report();
   endtask
 
+  // ATTR_COUNT written from 10 to 3 after the block has issued k reads for a beat of four vertices (k = 1 to 40),
+  // with AR held low from the k-th read until the write has completed. Every attribute needs a line of its own, so
+  // the write lands between the groups of some vertex.
+  task automatic attr_count_in_flight();
+    int misfits;
+    int waited;
+    wait_drained();
+    wait_not_busy();
+    l2_order = 0;
+    l2_latency_min = 32;
+    l2_latency_max = 32;
+    for (int n = 0; n < 12; n++) begin
+      apb_queue::set_descriptor(n, 40'(n + 1) << 32, 2048, 9, 4, 0);
+    end
+    for (int k = 1; k <= 40; k++) begin
+      wait_drained();
+      wait_not_busy();
+      apb_queue::set_attr_count(10);
+      apb_sync();
+      misfits = misfit_vertices;
+      l2_read_limit = l2_reads + k;
+      index_stream::push_beat(1000, 1001, 1002, 1003, 4'hF, 4'h0, 0, 1, 1);
+      waited = 0;
+      while (l2_reads < l2_read_limit && waited < 2000) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (l2_reads < l2_read_limit) begin
+        fail($sformatf("testbench: only %0d of %0d line reads issued for four vertices of ten attributes", l2_reads + k - l2_read_limit, k));
+      end
+      attr_count_old = 10;
+      attr_count_new = 3;
+      attr_count_doubt = 1;
+      apb_queue::set_attr_count(3);
+      apb_sync();
+      l2_read_limit = 32'h7FFF_FFFF;
+      wait_drained();
+      attr_count_doubt = 0;
+      if (misfit_vertices != misfits) begin
+        $display("ATTR_COUNT written after %0d reads: %0d vertices fit neither count", k, misfit_vertices - misfits);
+      end
+    end
+    $display("ATTR_COUNT written in flight: %0d vertices with the old count, %0d with the new, %0d with neither", fit_old_vertices,
+             fit_new_vertices, misfit_vertices);
+    wait_not_busy();
+    apb_queue::set_attr_count(1);
+    apb_sync();
+  endtask
+
   task automatic test_draws();
     bit [31:0] values[$];
     bit none[$];
@@ -1895,6 +2092,7 @@ module vaf_tb;
     apb_queue::set_attr_count(1);
     apb_sync();
     index_stream::push_draw(values, none, 2, 0, 1, 1, 0);
+    attr_count_in_flight();
     boundary_directed();
     boundary_random();
     final_checks();

@@ -1183,9 +1183,10 @@ selected with ``+test=`` and its name. The testbench runs at the default
    * - ``stream``
      - every index misses, sequential, ``ATTR_COUNT`` 4, four FP32 x1
        attributes at stride 16 and offsets 0, 4, 8, 12 from one base, bases
-       0, 4, 8 and 12 modulo 16 each in a draw of 256 vertices with its own
-       window (vertices 64 to 248), L = 32, credits returned R = 8 cycles
-       after each token, a failure below 1.0 at any base
+       0, 4, 8 and 12 modulo 16, each as a list, a strip and a fan in a draw
+       of 256 vertices with its own window (vertices 64 to 248), L = 32,
+       credits returned R = 8 cycles after each token, a failure below 1.0
+       in any draw
      - ``FIGURE miss_vertices_per_cycle`` (lowest window)
    * - ``hits``
      - ``ATTR_COUNT`` 2, for lists, strips and fans a warm-up of
@@ -1195,9 +1196,12 @@ selected with ``+test=`` and its name. The testbench runs at the default
        and 4, the first ``SLOTS`` - ``RELEASE_AHEAD`` misses of a draw,
        led by a beat of 0 to 3 misses so that each slot from 3 up is taken
        at every miss position of a beat, and four times as many hits on
-       them with holes and restarts. A launch in any hit phase fails, and
-       so does a triangle of the all-hit draws that takes more than 9
-       cycles.
+       them with holes and restarts. Last, nine rounds from a core reset
+       in which ``RELEASE_AHEAD`` is raised during all-hit beats offered at
+       every edge (4 to 20 after a fan of 16 misses, then random values and
+       topologies). A launch in any hit phase fails, and so does a triangle
+       of the all-hit draws, or of the raise rounds away from a launch, that
+       takes more than 9 cycles.
      - ``FIGURE hit_triangles_per_cycle`` (lowest topology),
        ``FIGURE hit_latency_cycles`` (worst triangle)
    * - ``virus``
@@ -1214,7 +1218,11 @@ selected with ``+test=`` and its name. The testbench runs at the default
        infinities and NaNs, ``ATTR_COUNT`` 1, 3, 5, 13 and 16, packed
        3 x FP32 at stride 12, lines out of order, and draws with the top
        bits of every descriptor field and of the index set, on line data
-       that depends on every address bit
+       that depends on every address bit. Last, three draws of 1,200
+       indices at ``ATTR_COUNT`` 2 to 8 while ``DESC_FORMAT`` of attributes
+       0 to 7 is rewritten about every 50 cycles, to and from the reserved
+       types too, with the design's assertions on. An attribute whose
+       format was written while its vertex was in flight is not checked.
      -
    * - ``topology``
      - lists, strips, fans and topology 3 with holes and restarts, one-beat
@@ -1258,7 +1266,10 @@ selected with ``+test=`` and its name. The testbench runs at the default
        the same addresses, draws back to back with overlapping indices,
        beats with ``idx_first`` and ``idx_last`` and no index, descriptors
        and ``ATTR_COUNT`` changed between draws after ``STATUS.busy`` reads 0.
-       Then the draw boundaries. A strip of one triangle closed with
+       ``ATTR_COUNT`` written from 10 to 3 while a vertex is in flight, after
+       1 to 40 reads with ``axi_arready`` held low around the write, each
+       vertex launched whole with the old or the new count. Then the draw
+       boundaries. A strip of one triangle closed with
        ``idx_last`` and continued without ``idx_first``, which release 1.2
        wound wrongly, is sent with its like over two beats and in each
        topology, once with setup ready and once with ``setup_ready`` held

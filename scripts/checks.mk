@@ -164,8 +164,25 @@ check-bad-inputs: $(CHECKS_DIR)/placed.v $(LAYOUT_FLOORPLAN).def $(LAYOUT_PRE_CT
 	  scripts/clock_skew.tcl,skew_counters_window)
 
 # testbench runs that must fail: release 1.2's index test and a copy with the strip winding cleared at idx_first,
-# each with only wrong-winding errors, and the draw boundary stream without one primitive state
+# each with only wrong-winding errors, the draw boundary stream without one primitive state, and release 1.4's
+# four defects, each part restored alone in a copy of the mended RTL
 .PHONY: check-bench-cases
+
+COUNT_ERRORS := ^ERROR cycle [0-9]+: index [0-9a-f]+ launched as [0-9]+ groups that fit neither the old ATTR_COUNT
+STREAM_ERRORS := ^ERROR cycle [0-9]+: stream as a (strip|fan) at base [0-9a-f]+ sustains 0\.[0-9]+ vertices per cycle, below one
+LATENCY_ERRORS := ^ERROR cycle [0-9]+: all-hit triangle took [0-9]+ cycles from its last index to setup
+
+# a run that a design assertion stops prints no error of the testbench's own, and the simulator's message stands
+# in the run's log
+define expect_assertion
+	@if $(1) > $(CASES_DIR)/$(2).out 2>&1; then \
+	  echo "$(2): passed on a faulty input"; cat $(CASES_DIR)/$(2).out; exit 1; \
+	elif ! grep -q 'Assertion failed in $(3)' $(CASES_DIR)/$(2)/simulation.log; then \
+	  echo "$(2): failed, but not on the assertion $(3)"; grep -E '^(ERROR|CHECK|%Error)' $(CASES_DIR)/$(2).out | head -5; exit 1; \
+	else \
+	  echo "$(2): fails as it must: $$(grep -m 1 -o 'Assertion failed in .*' $(CASES_DIR)/$(2)/simulation.log)"; \
+	fi
+endef
 
 BENCH_CASE = python3 scripts/bench_case.py --macros $(MACRO_MODELS) --simulator "$(CHECK_SIM_BENCH)"
 WINDING_ERRORS := ^ERROR cycle [0-9]+: triangle vertex [AB] names slot [0-9]+ holding index [0-9a-f]+, expected index
@@ -194,6 +211,21 @@ check-bench-cases:
 	  --replace rtl/vaf_index_test.sv=$(CASES_DIR)/strip_odd_clear_on_first.sv,strip_odd_clear_on_first_random,$(WINDING_ERRORS))
 	$(call expect_bench_failure,$(BENCH_CASE) --out $(CASES_DIR)/boundaries_without_strip_odd \
 	  --plusargs "+test=draws +boundaries=random +drop_state=6",boundaries_without_strip_odd,^ERROR cycle [0-9]+: no boundary of kind .* in state strip 2 odd )
+	@$(MAKE_CASE) count_read_per_group rtl/vaf_fetch_gen.sv $(CASES_DIR)/count_read_per_group.sv
+	@$(MAKE_CASE) format_read_at_lookup rtl/vaf_rob.sv $(CASES_DIR)/format_read_at_lookup.sv
+	@$(MAKE_CASE) token_alone_after_one_cycle rtl/vaf_prim_assembly.sv $(CASES_DIR)/token_alone_after_one_cycle.sv
+	@$(MAKE_CASE) hits_wait_for_reserve rtl/vaf_index_test.sv $(CASES_DIR)/hits_wait_for_reserve.sv
+	@$(MAKE_CASE) admission_without_token_beats rtl/vaf_index_test.sv $(CASES_DIR)/admission_without_token_beats.sv
+	$(call expect_bench_failure,$(BENCH_CASE) --out $(CASES_DIR)/count_read_per_group --plusargs "+test=draws" \
+	  --replace rtl/vaf_fetch_gen.sv=$(CASES_DIR)/count_read_per_group.sv,count_read_per_group,$(COUNT_ERRORS))
+	$(call expect_assertion,$(BENCH_CASE) --out $(CASES_DIR)/format_read_at_lookup --plusargs "+test=formats" \
+	  --replace rtl/vaf_rob.sv=$(CASES_DIR)/format_read_at_lookup.sv,format_read_at_lookup,vaf_tb.dut.u_line_buffer.g_check)
+	$(call expect_bench_failure,$(BENCH_CASE) --out $(CASES_DIR)/token_alone_after_one_cycle --plusargs "+test=stream" \
+	  --replace rtl/vaf_prim_assembly.sv=$(CASES_DIR)/token_alone_after_one_cycle.sv,token_alone_after_one_cycle,$(STREAM_ERRORS))
+	$(call expect_bench_failure,$(BENCH_CASE) --out $(CASES_DIR)/hits_wait_for_reserve --plusargs "+test=hits" \
+	  --replace rtl/vaf_index_test.sv=$(CASES_DIR)/hits_wait_for_reserve.sv,hits_wait_for_reserve,$(LATENCY_ERRORS))
+	$(call expect_bench_failure,$(BENCH_CASE) --out $(CASES_DIR)/admission_without_token_beats --plusargs "+test=hits" \
+	  --replace rtl/vaf_index_test.sv=$(CASES_DIR)/admission_without_token_beats.sv,admission_without_token_beats,$(LATENCY_ERRORS))
 
 # spare cells after placement, the clock tree and routing, and their hand-off list
 .PHONY: check-spares spare-list check-spares-bad-input

@@ -155,7 +155,9 @@ def main():
                                          "statistics_write_keeps_event", "statistics_short_setup",
                                          "strip_odd_clear_on_first", "strip_odd_kept_at_last",
                                          "floorplan_outline", "floorplan_pin_moved", "spares_cluster",
-                                         "spares_tie_fanout", "output_buffer_moved", "place_unconstrained_port"])
+                                         "spares_tie_fanout", "output_buffer_moved", "place_unconstrained_port",
+                                         "count_read_per_group", "format_read_at_lookup", "token_alone_after_one_cycle",
+                                         "hits_wait_for_reserve", "admission_without_token_beats"])
     parser.add_argument("source", nargs="?", help="netlist, floorplan DEF or RTL file to derive from")
     parser.add_argument("output")
     parser.add_argument("--macros", nargs="*", default=["macros/fakeregfile_128x64.sv", "macros/fakeregfile_64x64.sv"])
@@ -239,6 +241,42 @@ def main():
         text, count = re.subn(r"next_odd = test_last \? 1'b0 : odd;", "next_odd = odd;", text)
         if count != 1:
             raise SystemExit("strip winding clear not found in %s" % args.source)
+    elif args.case == "count_read_per_group":
+        # release 1.4's fetch generator: every group of a vertex reads ATTR_COUNT afresh, so a write between two
+        # groups splits the vertex between the old and the new count
+        text, count = re.subn(r"assign vertex_count = group_count == 2'd0 \? cfg_attr_count : held_count;",
+                              "assign vertex_count = cfg_attr_count;", text)
+        if count != 1:
+            raise SystemExit("held attribute count not found in %s" % args.source)
+    elif args.case == "format_read_at_lookup":
+        # release 1.4's reorder buffer: the lanes that hold a line come from the format read at lookup, so after a
+        # rewrite it waits for and reads lines that the entry does not hold
+        text, count = re.subn(r"assign lookup_has_line\[k\] = lookup_entry\[41\+k\];",
+                              "assign lookup_has_line[k] = lookup_used[k] && lookup_format[k][3:0] < 4'd14;", text)
+        if count != 1:
+            raise SystemExit("lanes holding a line not found in %s" % args.source)
+    elif args.case == "token_alone_after_one_cycle":
+        # release 1.4's token rule: a token that has waited one cycle takes a setup beat of its own, so one token
+        # in four of a strip or fan at one vertex a cycle leaves alone and the setup port needs five beats for four
+        # triangles
+        text, count = re.subn(r"assign flush = ripe && !hold_tokens && ", "assign flush = pending_count != 3'd0 && ",
+                              text)
+        if count != 1:
+            raise SystemExit("token flush not found in %s" % args.source)
+    elif args.case == "hits_wait_for_reserve":
+        # release 1.4's slot test: a beat without misses also waits until the released slots cover the reserve
+        text, count = re.subn(r"slots_enough\[0\] = 1'b1;\n\s*for \(int k = 1;", "for (int k = 0;", text)
+        if count != 1:
+            raise SystemExit("slot test of beats without misses not found in %s" % args.source)
+    elif args.case == "admission_without_token_beats":
+        # release 1.4's hit-latency admission: it counts the setup beats formed when it decides, so token beats
+        # written after that go ahead of the admitted beat's triangles
+        text, count = re.subn(r"finish_after\(setup_backlog, 4'd2, pending_writes\)",
+                              "finish_after(setup_backlog, 4'd2, beat_writes)", text)
+        text, count_tested = re.subn(r"finish_after\(finish_pending, 4'd3, tested_writes\)",
+                                     "finish_after(finish_pending, 4'd3, tested_beats)", text)
+        if count != 1 or count_tested != 1:
+            raise SystemExit("token beats of the admission not found in %s" % args.source)
     elif args.case == "floorplan_rows":
         # the rows of the northern half are dropped, which halves the core
         heights = [int(y) for y in re.findall(r"^ROW \S+ \S+ \S+ (\S+) ", text, re.M)]

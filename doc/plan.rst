@@ -1239,10 +1239,11 @@ selected with ``+test=`` and its name. The testbench runs at the default
        ``STATUS.axi_error``, the error address, its clear (a write of 1 to
        bit 0 leaves it set) and errors again after the clear, then
        descriptors of different groups that read the same lines, with pauses
-       in the index source. Last, after a core reset, descriptor 0 reads
-       nine lines and then turns reserved (that draw must read nothing), and
-       a draw of 360 lines with R data held back 1,000 cycles must have 128
-       reads outstanding.
+       in the index source. Last, after a core reset, a draw of 20 lines a
+       vertex with R data held back leaves the last-line register of
+       descriptor 0 on line 60. Descriptor 0 then turns reserved (that draw
+       must read nothing), and a draw of 360 lines with R data held back
+       1,000 cycles must have 128 reads outstanding.
      -
    * - ``apb``
      - reset values, every descriptor field, ``ATTR_COUNT`` and

@@ -1333,13 +1333,15 @@ module vaf_tb;
   endtask
 
   // a line that no vertex and no last-line register refers to goes back to the free lines. After a core reset
-  // descriptor 0 reads a line for each vertex and then turns reserved, so the next draw invalidates its register
-  // and nothing fills it again. A draw that needs far more than 128 lines, with the L2 holding every beat back,
+  // descriptor 0 is left on line 60 and then turns reserved, so the next draw invalidates its register and
+  // nothing fills it again. A draw that needs far more than 128 lines, with the L2 holding every beat back,
   // must then have all 128 lines reading at once.
   task automatic full_line_reads();
     bit [31:0] values[$];
     bit none[$];
     bit [39:0] base;
+    bit [39:0] last_line;
+    int last_id;
     int reads_before;
     int peak;
     longint unsigned window_end;
@@ -1348,19 +1350,47 @@ module vaf_tb;
     l2_latency_min = 32;
     l2_latency_max = 32;
 
-    // from a core reset, descriptor 0 alone with one line a vertex
+    // from a core reset, twenty lines a vertex with descriptor 0 alone in group 0
+    // no line can be freed before its data returns, so with the L2 holding it the lines go out in order and the
+    // fourth vertex's attribute 0 takes line 60
     wait_drained();
     wait_not_busy();
     pulse_core_reset(CORE_RESET_MIN);
-    apb_queue::set_attr_count(1);
+    apb_queue::set_attr_count(16);
     apb_queue::set_descriptor(0, base, 64, 9, 1, 0);
+    for (int n = 1; n < 16; n++) begin
+      if (n < 4) begin
+        apb_queue::set_descriptor(n, base + 40'(n) * 40'h10_0000, 128, 14, 1, 0);
+      end else if (n < 11) begin
+        apb_queue::set_descriptor(n, base + 40'(n) * 40'h10_0000, 128, 9, 4, 56);
+      end else begin
+        apb_queue::set_descriptor(n, base + 40'(n) * 40'h10_0000, 128, 9, 1, 0);
+      end
+    end
     apb_sync();
-    index_stream::sequence_values(values, 32'h0030_0000, 9);
+    l2_latency_min = 300;
+    l2_latency_max = 300;
+    index_stream::sequence_values(values, 32'h0030_0000, 4);
+    last_line = base + 40'(values[3]) * 40'd64;
+    last_id = -1;
     index_stream::push_draw(values, none, 0, 0, 1, 1, 0);
+    window_end = cycle + 300;
+    while (cycle < window_end && last_id < 0) begin
+      @(posedge clk);
+      if (axi_arvalid === 1'b1 && axi_arready === 1'b1 && axi_araddr == last_line) begin
+        last_id = int'(axi_arid);
+      end
+    end
+    if (last_id != 60) begin
+      fail($sformatf("testbench: attribute 0 of the fourth vertex read with ID %0d, expected line 60 after 60 reads from a core reset", last_id));
+    end
+    l2_latency_min = 32;
+    l2_latency_max = 32;
     wait_drained();
 
     // reserved type, no read
     wait_not_busy();
+    apb_queue::set_attr_count(1);
     apb_queue::set_descriptor(0, base, 64, 14, 1, 0);
     apb_sync();
     reads_before = l2_reads;

@@ -9,7 +9,9 @@ found when the units first ran together in the testbench, and case 19 in the
 trial synthesis. Cases 20 to 26 were found in the review of the pipeline
 statistics change of release 1.2, cases 27 to 34 in the review of release
 1.3's plan, case 35 in the triage of the strip errors that release 1.2
-left open, and cases 36 to 43 in the review of release 1.4's plan. A covering run is either a run of the testbench
+left open, cases 36 to 43 in the review of release 1.4's plan, and cases 44 to 48
+are defects of release 1.4 found against the requirements and the interface
+specification and mended in release 1.5 (run records bench-01 and route-08). A covering run is either a run of the testbench
 (``+test=`` and its name) or a flow or sign-off run with a record in the run
 table (synth-01, place-01, place-03, signoff-01).
 
@@ -466,6 +468,54 @@ table (synth-01, place-01, place-03, signoff-01).
      - At most 16 inputs to a tie cell.
      - ``make check-spares`` (169 tie nets of 3 to 16 loads), which fails on a
        tie net of 17 loads (case ``spares_tie_fanout``)
+   * - 44
+     - ``ATTR_COUNT`` written from 10 to 3 while a vertex is in flight. The
+       fetch generator read the count for every group, so the vertex left as
+       three beats with attributes 8 and 9 zero and attributes 3 to 7 set.
+     - major
+     - The count of a vertex's first group is registered and used for its
+       later groups.
+     - ``+test=draws``; case ``count_read_per_group`` of ``make
+       check-bench-cases``
+   * - 45
+     - The all-miss stream as a strip or a fan ran at 0.8 vertex a cycle. A
+       token that had waited one cycle took a setup beat of its own, so one
+       token in four left alone and the setup port needed five beats for four
+       triangles.
+     - major
+     - Tokens wait for the triangles of the beat in the index test, and leave
+       alone when the waiting tokens fill them or after seven cycles.
+     - ``+test=stream`` (list, strip and fan at four bases); case
+       ``token_alone_after_one_cycle``
+   * - 46
+     - ``DESC_FORMAT`` rewritten while vertices are in flight, from a reserved
+       type to one with a size. The reorder buffer derived the lanes that hold
+       a line from its own later read of the format, read line 0 for an
+       attribute that had none, and stopped on the line buffer's assertion.
+     - major
+     - The reorder buffer entry carries the lanes that hold a line and the
+       number of lanes used; the format read at lookup chooses only the rows.
+     - ``+test=formats`` with the assertions on; case
+       ``format_read_at_lookup``
+   * - 47
+     - ``RELEASE_AHEAD`` raised during all-hit beats. Beats without misses
+       waited for the slot reserve, and token beats that releases added after
+       the hit-latency admission went ahead of the admitted triangles, which
+       left 10 to 20 cycles after their beat.
+     - major
+     - A beat without misses skips the slot test, and the admission counts
+       token beats up to the next edge, after which none is written.
+     - ``+test=hits`` (nine raise rounds); cases ``hits_wait_for_reserve`` and
+       ``admission_without_token_beats``
+   * - 48
+     - The placement stage's stop on unconstrained endpoints read the report
+       without ``-verbose``, which holds only the count line, and cleared that
+       line whatever the count, so it could no longer fail.
+     - major
+     - The verbose report's pins are read, and only the spare flops' tied pins
+       with a count equal to them may stand.
+     - case ``place_unconstrained_port`` of ``make check-bad-inputs``
+       (route-08)
 
 Found sound in the first review: the 27 bits needed on the setup port, the
 512-bit launch beat, a reorder buffer entry within 128 bits, the macros'

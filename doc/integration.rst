@@ -67,6 +67,47 @@ mode holds constant (in the ``shift`` mode, the last gate before
 stands within 5.73 um of its pin, since the models leave that wire out of the
 clock-to-output arc.
 
+Changes in release 1.5
+======================
+
+Release 1.5 mends four defects of release 1.4's RTL and was laid out again by
+the main flow, from synthesis to GDS, on the frozen outline, signal pins and
+power grid, with the same spare cell mix and grid. The ports and registers are
+release 1.4's. What is seen at the ports changes as below; the interface
+specification states each rule.
+
+For the driver team
+-------------------
+
+- A write of ``ATTR_COUNT`` while ``STATUS.busy`` reads 1 no longer splits a
+  vertex in flight between the old and the new count: each vertex is launched
+  whole with one of them. Releases 1.0 to 1.4 could launch a vertex with the
+  groups of the old count and the zeros of the new one. Drivers that write
+  ``ATTR_COUNT`` only while ``STATUS.busy`` reads 0, as the specification asks,
+  were never affected.
+- A write of ``DESC_FORMAT`` while vertices are in flight leaves only that
+  attribute's data undefined, as specified. Releases 1.0 to 1.4 could read a
+  line that the vertex did not hold after a change from a reserved type, which
+  stops a simulation of the RTL on the block's own assertion. With the
+  assertions left out, the same traffic showed no fault at the ports.
+- All-miss strips and fans now run at one vertex a cycle, like lists. In
+  releases 1.0 to 1.4 they ran at 0.8.
+- All-hit triangles now leave within nine cycles of their beat also while
+  ``RELEASE_AHEAD`` is raised. In releases 1.0 to 1.4 they could take 10 to 20
+  cycles, and more at ``SLOTS`` 48.
+
+For integration
+---------------
+
+- Release tokens now wait in the block for a triangle to ride on, for up to
+  about seven cycles, where releases 1.0 to 1.4 sent a token alone after one
+  cycle. In strips and fans the setup port carries one beat per triangle. A
+  token, and so its credit, can therefore come back some cycles later than
+  before. The slot protocol is unchanged.
+- An index beat with no miss no longer waits for released slots, so a hit
+  index can find its slot released between beats and miss. Slot numbers and
+  hits after a release were never predictable from the ports.
+
 Changes in release 1.4
 ======================
 

@@ -103,8 +103,9 @@ foreach clock [dict keys $feeds] {
 # net whose latency, with the buffer and its input wire, comes nearest to the target
 # the macros' setup paths have hundreds of picoseconds to spare, and their inputs need
 # 50 ps of hold, so they are clocked ahead of the registers by macro_lead at SS; a lead of
-# 70 ps put the spread with the macro pins over 100 ps, and 30 ps keeps it near 45
-set macro_lead 30.0
+# 70 ps put the spread with the macro pins over 100 ps, and 30 ps left it at 45.5 ps at FF
+# on release 1.5's RTL, over the 45 ps bound, where 25 ps gives 39.7
+set macro_lead 25.0
 set macro_buffer_delay 45.0
 set input_wire_delay 0.2
 set by_macro [dict create]

@@ -31,4 +31,4 @@ signoff-14,signoff,43.8,797.2,6.4,,0,14917,76618
 route-07,finish,42.1,,8.0,13,0,15035,80874
 signoff-15,signoff,52.4,794.6,6.4,,0,14914,76733
 signoff-16,signoff,52.4,794.6,6.4,,0,14914,76733
-route-08,finish,37.6,,7.9,33,0,15059,81263
+route-08,finish,41.3,,8.1,26,0,15118,81246

@@ -154,6 +154,15 @@ package vaf_ref_model;
   bit hit_phase = 0;
   int worst_hit_latency = 0;
   int hit_triangles_measured = 0;
+
+  // an all-hit triangle is judged once every launch that could show a miss outstanding at its beat has been seen:
+  // a beat with a miss looks like one of hits until its vertex is launched, up to this many cycles later
+  localparam int MISS_LAUNCH_WINDOW = 100;
+  longint unsigned hit_accepts[$];
+  int hit_latencies[$];
+  longint unsigned hit_sent[$];
+  longint unsigned hit_count_from = 0;
+  int hit_triangles_counted = 0;
   longint unsigned vertex_cycles[$];
   longint unsigned triangle_cycles[$];
   int triangle_tags[$];
@@ -1035,6 +1044,39 @@ package vaf_ref_model;
       credit_due.push_back(due);
     endfunction
 
+    // the limit holds only when no miss was outstanding at the beat and the last launch was three edges or more
+    // before it, so a launch from two edges before the beat to the window after it leaves the triangle unjudged
+    static function void judge_hit_latencies(bit all);
+      longint unsigned accept;
+      longint unsigned sent;
+      int latency;
+      bit outstanding;
+      while (hit_accepts.size() > 0 && (all || hit_accepts[0] + MISS_LAUNCH_WINDOW < cycle)) begin
+        accept = hit_accepts.pop_front();
+        latency = hit_latencies.pop_front();
+        sent = hit_sent.pop_front();
+        outstanding = 0;
+        for (int i = vertex_cycles.size() - 1; i >= 0 && vertex_cycles[i] + 2 >= accept; i--) begin
+          if (vertex_cycles[i] <= accept + MISS_LAUNCH_WINDOW) begin
+            outstanding = 1;
+          end
+        end
+        if (!outstanding) begin
+          hit_triangles_measured++;
+          if (accept >= hit_count_from) begin
+            hit_triangles_counted++;
+          end
+          if (latency > worst_hit_latency) begin
+            worst_hit_latency = latency;
+          end
+          if (latency > HIT_LATENCY_LIMIT) begin
+            fail($sformatf("all-hit triangle took %0d cycles from its last index to setup, sent at cycle %0d", latency,
+                           sent));
+          end
+        end
+      end
+    endfunction
+
     static function void check_vertex(string name, int slot, int position);
       entry_t e;
       e = entries[position];
@@ -1086,16 +1128,12 @@ package vaf_ref_model;
             fail("triangle sent in the cycle its last index was accepted");
           end
           latency = int'(cycle - item.accept_cycle);
-          // the limit holds only when the last launch was three edges or more before the beat
-          if (item.tag > 0 && (vertex_cycles.size() == 0 || vertex_cycles[$] + 2 < item.accept_cycle)) begin
-            hit_triangles_measured++;
-            if (latency > worst_hit_latency) begin
-              worst_hit_latency = latency;
-            end
-            if (latency > HIT_LATENCY_LIMIT) begin
-              fail($sformatf("all-hit triangle took %0d cycles from its last index to setup", latency));
-            end
+          if (item.tag > 0) begin
+            hit_accepts.push_back(item.accept_cycle);
+            hit_latencies.push_back(latency);
+            hit_sent.push_back(cycle);
           end
+          judge_hit_latencies(0);
           triangle_cycles.push_back(cycle);
           triangle_tags.push_back(item.tag);
         end

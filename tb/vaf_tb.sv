@@ -615,6 +615,7 @@ module vaf_tb;
     bit [31:0] status;
     bit [31:0] counts [COUNTERS];
     wait_drained();
+    model::judge_hit_latencies(1);
     read_now(12'h004, status);
     if (status[0]) begin
       fail("STATUS.busy still set after the traffic drained");
@@ -779,7 +780,7 @@ module vaf_tb;
   // misses and the fillers follow, all of them live, so every beat hits until the raise. The releases that follow may
   // take a slot of the hit set between two beats, and the triangles around such a miss are not held to the limit.
   task automatic release_raise_hits(input int topology_code, input int low, input int high, input int fillers, input int delay,
-                                    input bit rotating);
+                                    input bit rotating, output int round_measured);
     bit [31:0] warm[$];
     bit [31:0] values[$];
     bit [31:0] order[$];
@@ -834,14 +835,19 @@ module vaf_tb;
     end
     repeat (delay) @(posedge clk);
     hit_phase = 0;
-    measured = hit_triangles_measured;
+    measured = hit_triangles_counted;
     launched = vertices_completed;
+    hit_count_from = cycle;
     apb_queue::set_release_ahead(high);
     apb_sync();
     wait_drained();
+    model::judge_hit_latencies(1);
     $display("RELEASE_AHEAD %0d to %0d during all-hit %s beats: %0d triangles measured after the raise, %0d misses", low, high,
-             names[topology_code], hit_triangles_measured - measured, vertices_completed - launched);
-    if (hit_triangles_measured == measured) begin
+             names[topology_code], hit_triangles_counted - measured, vertices_completed - launched);
+    round_measured = hit_triangles_counted - measured;
+    // a round whose rotating hits find a released slot can have every triangle near a launch; the directed round
+    // and the random rounds together must measure some
+    if (rotating && round_measured == 0) begin
       fail($sformatf("testbench: no all-hit triangle was measured after RELEASE_AHEAD went from %0d to %0d", low, high));
     end
   endtask
@@ -849,6 +855,8 @@ module vaf_tb;
   task automatic test_hits();
     int low;
     int high;
+    int round_measured;
+    int random_measured;
     real rate;
     real worst;
     start_run(CORE_RESET_MIN + 4, 10);
@@ -869,11 +877,17 @@ module vaf_tb;
     end
 
     // RELEASE_AHEAD raised during all-hit beats, first from 4 to 20 under a fan of 16, then at random
-    release_raise_hits(2, 4, 20, 12, $urandom_range(20, 60), 1);
+    release_raise_hits(2, 4, 20, 12, $urandom_range(20, 60), 1, round_measured);
+    random_measured = 0;
     for (int round = 0; round < 8; round++) begin
       low = $urandom_range(4, 12);
       high = $urandom_range(low + 1, SLOTS - 4);
-      release_raise_hits(round % 3, low, high, $urandom_range(SLOTS - 3 - high, SLOTS - 4 - low), $urandom_range(20, 60), 0);
+      release_raise_hits(round % 3, low, high, $urandom_range(SLOTS - 3 - high, SLOTS - 4 - low), $urandom_range(20, 60), 0,
+                         round_measured);
+      random_measured += round_measured;
+    end
+    if (random_measured == 0) begin
+      fail("testbench: no all-hit triangle was measured after the random raises of RELEASE_AHEAD");
     end
     apb_queue::set_release_ahead(20);
     apb_sync();
@@ -891,6 +905,7 @@ module vaf_tb;
         worst = rate;
       end
     end
+    model::judge_hit_latencies(1);
     $display("hits: %0d triangles measured, worst latency %0d cycles", hit_triangles_measured, worst_hit_latency);
     if (hit_triangles_measured == 0) begin
       fail("no all-hit triangle was measured");

@@ -845,18 +845,13 @@ module vaf_tb;
     $display("RELEASE_AHEAD %0d to %0d during all-hit %s beats: %0d triangles measured after the raise, %0d misses", low, high,
              names[topology_code], hit_triangles_counted - measured, vertices_completed - launched);
     round_measured = hit_triangles_counted - measured;
-    // a round whose rotating hits find a released slot can have every triangle near a launch; the directed round
-    // and the random rounds together must measure some
-    if (rotating && round_measured == 0) begin
-      fail($sformatf("testbench: no all-hit triangle was measured after RELEASE_AHEAD went from %0d to %0d", low, high));
-    end
   endtask
 
   task automatic test_hits();
     int low;
     int high;
     int round_measured;
-    int random_measured;
+    int raise_measured;
     real rate;
     real worst;
     start_run(CORE_RESET_MIN + 4, 10);
@@ -877,17 +872,19 @@ module vaf_tb;
     end
 
     // RELEASE_AHEAD raised during all-hit beats, first from 4 to 20 under a fan of 16, then at random
+    // a round whose hits find a released slot can have every triangle near a launch, so only the rounds together
+    // must measure some
     release_raise_hits(2, 4, 20, 12, $urandom_range(20, 60), 1, round_measured);
-    random_measured = 0;
+    raise_measured = round_measured;
     for (int round = 0; round < 8; round++) begin
       low = $urandom_range(4, 12);
       high = $urandom_range(low + 1, SLOTS - 4);
       release_raise_hits(round % 3, low, high, $urandom_range(SLOTS - 3 - high, SLOTS - 4 - low), $urandom_range(20, 60), 0,
                          round_measured);
-      random_measured += round_measured;
+      raise_measured += round_measured;
     end
-    if (random_measured == 0) begin
-      fail("testbench: no all-hit triangle was measured after the random raises of RELEASE_AHEAD");
+    if (raise_measured == 0) begin
+      fail("testbench: no all-hit triangle was measured after any raise of RELEASE_AHEAD");
     end
     apb_queue::set_release_ahead(20);
     apb_sync();

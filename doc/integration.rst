@@ -57,14 +57,14 @@ its own derates to those, as to any cell. The ``shift`` mode can also be timed
 flat from the routed netlist, its SPEF and the ``shift`` SDC. Each model was
 checked port by port against the open timer that reproduces sign-off's port
 slacks on the routed layout, with the derates on the inputs' checks and none
-on the outputs (``make check-views``; figures from run views-04 on release
-1.4's layout): no late arc lies more than 0.86 ps below flat timing, every
-early arc is 0.10 to 7.09 ps earlier than flat timing, and setup and hold
-checks lie within 0.41 ps optimistic and 17.1 ps pessimistic of it. The
+on the outputs (``make check-views``; figures from release 1.5's layout,
+route-08): no late arc lies more than 0.78 ps below flat timing, every early
+arc is 0.12 to 1.08 ps earlier than flat timing, and setup and hold checks lie
+within 0.19 ps optimistic and 14.58 ps pessimistic of it. The
 models take the slews that sign-off's timer gives gates with an input that the
 mode holds constant (in the ``shift`` mode, the last gate before
 ``apb_ready``), so they agree with flat timing there. Each output's buffer
-stands within 5.73 um of its pin, since the models leave that wire out of the
+stands within 5.24 um of its pin, since the models leave that wire out of the
 clock-to-output arc.
 
 Changes in release 1.5
@@ -107,6 +107,52 @@ For integration
 - An index beat with no miss no longer waits for released slots, so a hit
   index can find its slot released between beats and miss. Slot numbers and
   hits after a release were never predictable from the ports.
+- The abstract is unchanged (the LEF equals the committed one byte for byte),
+  so the GPU's floorplan, grid and bumps need no change. Every cell was placed
+  anew, so test patterns must be generated again from the new routed netlist,
+  and the copies must be timed with the new models. The largest change is at
+  ``setup_data[18]``, whose output comes 139.1 ps later at SS (515.4 ps) and
+  still meets its budget with +234.4 ps in sign-off. Every port meets its
+  budget in sign-off (signoff-20).
+
+.. list-table:: Largest changes of the timing models from release 1.4 (ps)
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Model
+     - Output later (late arc)
+     - Output later (early arc)
+     - Hold, largest change
+     - Setup, largest change
+   * - ``func`` SS
+     - +139.1 ``setup_data[18]``, mean +13.3
+     - +131.6 ``setup_data[18]``, mean +14.6
+     - +53.3 ``idx_index[120]``, mean +1.4
+     - -72.6 ``launch_ready``, mean +3.1
+   * - ``func`` TT
+     - +96.6 ``setup_data[18]``, mean +11.9
+     - +92.2 ``setup_data[18]``, mean +12.6
+     - -37.3 ``apb_wdata[21]``, mean +1.6
+     - -46.9 ``launch_ready``, mean +1.4
+   * - ``func`` FF
+     - +72.9 ``setup_data[18]``, mean +10.3
+     - +69.5 ``setup_data[18]``, mean +10.7
+     - -29.4 ``apb_wdata[21]``, mean +1.8
+     - -39.2 ``launch_ready``, mean +0.6
+   * - ``shift`` SS
+     - +139.1 ``setup_data[18]``, mean +13.4
+     - +131.6 ``setup_data[18]``, mean +14.6
+     - +53.3 ``idx_index[120]``, mean +1.4
+     - -72.6 ``launch_ready``, mean +3.1
+   * - ``shift`` FF
+     - +72.9 ``setup_data[18]``, mean +10.4
+     - +69.5 ``setup_data[18]``, mean +10.7
+     - -29.4 ``apb_wdata[21]``, mean +1.8
+     - -39.2 ``launch_ready``, mean +0.6
+
+``scripts/compare_models.py`` gives these from the committed models of both
+releases (release 1.4's from commit c1a1407), at zero slew and 10 fF. Every arc
+of release 1.4's models is still there.
 
 Changes in release 1.4
 ======================
@@ -737,7 +783,7 @@ Every flop is on one of 16 scan chains. Chains 0 to 14 shift on ``clk`` and
 chain 15 on ``pclk``. Each chain's ``scan_in`` and ``scan_out`` pins lie side by
 side on the south edge, the ``clk`` chains from west to east in the order of
 the strips they run through and chain 15 at the west end. The chain lengths
-below are those of release 1.4's layout (signoff-15), whose placement stage
+below are those of release 1.5's layout (route-08), whose placement stage
 stitched every flop anew. The 57 spare flops are on no chain.
 
 .. list-table:: Chains
@@ -748,20 +794,20 @@ stitched every flop anew. The 57 spare flops are on no chain.
      - Clock
      - Flops each
      - Output
-   * - 0, 1, 3, 4, 6, 7, 9, 10, 12, 13
+   * - 0 to 6, 8 to 13
      - ``clk``
-     - 1,031
+     - 1,033
      - inverted
-   * - 2, 5, 8, 11, 14
+   * - 7, 14
      - ``clk``
-     - 1,032
+     - 1,034
      - not inverted
    * - 15
      - ``pclk``
      - 90
      - not inverted
 
-The chains hold 15,560 flops. The longest ``clk`` chain loads in 10.32 us at
+The chains hold 15,587 flops. The longest ``clk`` chain loads in 10.34 us at
 the 10 ns shift clock. The ASAP7 scan flop (SDFH) has only an inverted output, so every
 stage inverts and a chain with an odd number of flops delivers its input
 inverted. The pattern generator must take each flop's polarity from the routed

@@ -6,8 +6,8 @@ interface specification. Each got a test in an existing testbench run that
 fails on release 1.4's RTL, and each was mended where its cause lies. The bench
 still has twelve runs, and together they simulate in 5 s of the 40 s allowed.
 Figures for release 1.4 come from the new testbench on release 1.4's RTL
-(commit 10502b2), those for release 1.5 from the sign-off bench of the mended
-RTL (commit 11a4a5b).
+(commit 10502b2), those for release 1.5 from the sign-off bench of the recorded
+run signoff-20 (commit b84e0b5).
 
 ATTR_COUNT written while a vertex is in flight
 ----------------------------------------------
@@ -77,8 +77,24 @@ which ``RELEASE_AHEAD`` is raised during all-hit beats offered at every edge::
 
   release 1.4: ERROR cycle 5548: all-hit triangle took 16 cycles from its last index to setup
                (14 errors, 10 to 16 cycles)
-  release 1.5: RELEASE_AHEAD 4 to 20 during all-hit fan beats: 115 triangles measured after the raise, 0 misses
+  release 1.5: RELEASE_AHEAD 4 to 20 during all-hit fan beats: 108 triangles measured after the raise, 0 misses
                FIGURE hit_latency_cycles 9
+
+The rotating hits can find a slot of the hit set released between beats and
+miss, and such a beat looks like one of hits until its vertex is launched,
+which can come after its first triangles. The first check measured those
+triangles: sign-off's gate-level runs of the hits run with seeds 2 and 3 failed
+with 12 to 19 cycles in the first round (signoff-18), and the trace showed that
+the beat had a miss (index ``bd37b3e8``, launched 59 cycles after its beat) and
+waited for the slot reserve, as the specification allows for a beat with a
+miss. The check now judges a triangle once its beat is 100 cycles old, or at
+the end of the phase, and leaves it out when a vertex was launched from two
+edges before its beat to 100 cycles after it. A first version demanded that the
+directed round measure some triangles after the raise; the gate-level run of the
+synthesized netlist with seed 3 (signoff-19) had a miss in that round that left
+none, so only the nine rounds together must now measure some. With random
+initial values, seeds 1 to 10 pass on the RTL with 315 to 693 triangles
+measured after the raises.
 
 Each part restored alone
 ------------------------
@@ -89,8 +105,8 @@ put back and expects its run to fail with that defect's errors only::
   count_read_per_group: fails as it must, 21 errors, first: ERROR cycle 9287: index 000003e9 launched as 2 groups that fit neither the old ATTR_COUNT 10 nor the new 3
   format_read_at_lookup: fails as it must: Assertion failed in vaf_tb.dut.u_line_buffer.g_check[5]: 'assert' failed.
   token_alone_after_one_cycle: fails as it must, 8 errors, first: ERROR cycle 5036: stream as a strip at base 0000100000 sustains 0.8000 vertices per cycle, below one
-  hits_wait_for_reserve: fails as it must, 3 errors, first: ERROR cycle 9247: all-hit triangle took 16 cycles from its last index to setup
-  admission_without_token_beats: fails as it must, 1 errors, first: ERROR cycle 8447: all-hit triangle took 10 cycles from its last index to setup
+  hits_wait_for_reserve: fails as it must, 3 errors, first: ERROR cycle 9353: all-hit triangle took 16 cycles from its last index to setup, sent at cycle 9247
+  admission_without_token_beats: fails as it must, 1 errors, first: ERROR cycle 8531: all-hit triangle took 10 cycles from its last index to setup, sent at cycle 8447
 
 Mutants
 -------
@@ -161,3 +177,8 @@ Open
   write is in flight; a vertex whose beat came after the write completed is
   not forced to use the new count.
 - The leak that the rchannel run now shows is checked on line 60 only.
+- The hits run leaves out every all-hit triangle whose beat lies within 100
+  cycles before a launch, because from the ports a beat with a miss cannot be
+  told from one of hits until its launch. A latency fault near a miss can
+  therefore pass, and a miss that takes longer than 100 cycles from its beat to
+  its launch would make the check fail on a legal triangle.

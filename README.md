@@ -81,6 +81,85 @@ Open items:
 - The register files have typical timing and an assumed 3 mW each, so paths through them and the power and drop
   figures are estimates, as the notes of every sign-off run say.
 
+## Release 1.5
+
+Release 1.5 mends four defects of release 1.4's RTL and one of its flow, and is a new layout of the mended RTL,
+built by the main flow with no ECO stage on the frozen outline, signal pins and power grid, with the same spare
+cells. Each RTL defect has a test in the project's testbench that fails on release 1.4's RTL, and `make
+check-bench-cases` puts each part of release 1.4's RTL back alone into a copy of the mended RTL and expects its
+run to fail with that defect's errors only (run record [runs/bench-01.rst](runs/bench-01.rst)):
+- `ATTR_COUNT` written while a vertex is in flight split the vertex between the old and the new count, because
+  the fetch generator read the count for each group. A vertex now keeps the count of its first group (draws run).
+- The all-miss stream ran at 0.8 vertex a cycle as a strip or a fan, because a token that had waited one cycle
+  took a setup beat of its own. Tokens now wait for the triangles of the beat in the index test (stream run, as a
+  list, a strip and a fan at four bases).
+- `DESC_FORMAT` rewritten while vertices were in flight stopped the RTL on its own line buffer assertion, because
+  the reorder buffer chose the lines to read from its own later read of the format. Its entry now carries the
+  lanes that hold a line (formats run, with format rewrites to and from the reserved types).
+- All-hit triangles left 10 to 20 cycles after their beat when `RELEASE_AHEAD` was raised during the hits. Beats
+  without misses no longer wait for the slot reserve, and the hit-latency admission counts the token beats that
+  may go ahead of the admitted triangles (hits run, nine rounds of raises).
+- The placement stage's stop on unconstrained endpoints could no longer fail, because it read the report without
+  its pin list. It now reads the verbose report, and the faulty case `place_unconstrained_port` of `make
+  check-bad-inputs` shows it stopping on an output without a budget (run record
+  [runs/route-08.rst](runs/route-08.rst)).
+
+The interface specification now says that a beat without misses does not wait for released slots, and states
+fourteen points of behaviour at the ports that it had left to the reader (sections Ports, Draws, Acceptance and
+hit latency, Slot protocol, Lines and their reuse, Read errors, Access rules and Resets). What changes for the
+driver team and for integration is in [doc/integration.rst](doc/integration.rst), section Changes in release 1.5.
+The layout route-08 clocks the macros 25 ps ahead of the registers at SS, where release 1.4 took 30, since the
+lead of 30 left the own skew with macro pins at 45.5 ps at FF against its bound of 45, so the first recorded run,
+signoff-17, was stopped (route-08). The second, signoff-18, failed the gate-level runs of the hits run with seeds 2
+and 3: the new latency check had measured the first triangles of a beat whose miss was launched after them, and it
+now judges a triangle once every launch that could show a miss outstanding at its beat has been seen. The third,
+signoff-19, failed one gate-level run again, on the check's demand that each raise round measure some triangles,
+which a round with a miss cannot meet; the rounds together must now measure some (bench-01). The records
+are [runs/bench-01.rst](runs/bench-01.rst), [runs/route-08.rst](runs/route-08.rst),
+[runs/signoff-20.rst](runs/signoff-20.rst) (recorded run) and [runs/signoff-21.rst](runs/signoff-21.rst)
+(release run).
+
+The recorded run signoff-20 (commit b84e0b5, `signoff run signoff/vaf.toml -j 8 --record` on route-08 with its
+timing models and spare list committed) ended with SIGNOFF PASS: 29 checks passed, none failed, and it wrote
+`runs/signoff.csv`. The release run signoff-21 follows on the commit that holds that record.
+
+| Target | Limit | Measured | Run | State |
+|---|---|---|---|---|
+| Sign-off of the new layout | SIGNOFF PASS, no ECO stage, no history | recorded run PASS, 29 checks, 35 min; release run: section text above | signoff-20 (recorded), signoff-21 (release) | met |
+| Defect tests on release 1.4's RTL | each fails | draws 21 errors, stream 8, formats stopped by the line buffer assertion, hits 14 | bench-01 | met |
+| Each part of release 1.4 put back alone (own) | each run fails with that defect's errors only | 5 of 5 cases fail as they must | check-bench-cases | met |
+| `ATTR_COUNT` written in flight | each vertex launched whole with the old or the new count | 136 old, 24 new, 0 neither | signoff-20 bench, draws | met |
+| `DESC_FORMAT` written in flight | no assertion fires, other attributes exact | no assertion; 8,650 results checked, 3,842 left out after a write | signoff-20 bench, formats | met |
+| All-miss stream as list, strip and fan | 1 vertex a cycle | 1.0 in each of the twelve draws | signoff-20 bench, stream | met |
+| All-hit latency, `RELEASE_AHEAD` raised during the hits | 9 cycles | 9 | signoff-20 bench, hits | met |
+| Placement stops on an unconstrained endpoint | stops | stops on the faulty case (`idx_ready`); passes on the real constraints with an empty report | check-bad-inputs, route-08 | met |
+| `setup_slack_ns`, worst over modes and corners (goal) | at least +0.040 | +0.0462 (release 1.4: +0.0524) | signoff-20 | met |
+| `hold_slack_ns`, worst over modes and corners (goal) | at least +0.005 | +0.0053 (release 1.4: +0.0064) | signoff-20 | met |
+| Own skew with macro pins, SS / FF | at most 72 / 45 ps | 60.3 / 39.7 ps (release 1.4: 58.2 / 35.8) | check-clock-skew on route-08 | met |
+| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | signoff-20 | met |
+| Timing models against the layout (own Liberty check) | at most 2 ps optimistic, 30 ps pessimistic | late arcs at most 0.78 ps optimistic; setup and hold within 0.19 ps optimistic and 14.58 ps pessimistic | check-liberty on route-08 | met |
+| Abstract against `views/vaf.lef` | equal | byte for byte | check-abstract on route-08 | met |
+
+Open in release 1.5, or weak:
+- A fan at `SLOTS` 24 and `RELEASE_AHEAD` 20 that follows earlier fan draws can fall to 0.8 vertex a cycle: a
+  copy of the testbench with a parameter override, not committed, read 0.800 for the sixth of six fans of 1,024
+  indices in a row, while the committed stream run's fans read 1.0. The cause is the release pointer's window of
+  four slots once an earlier draw's anchor has put the ring out of allocation order, not the token rule, and it
+  was not mended (bench-01).
+- The hits run still passes with the hold of token beats at the edge after an admitted beat removed, so only the
+  admission's count of token beats is shown to be needed by a test. The formats run leaves out the results whose
+  format was written while their vertex was in flight, and the rchannel run's line leak check covers line 60
+  only. `SLOTS` 48 and L other than 32 were measured only in the uncommitted copy. The hits run leaves out every
+  all-hit triangle whose beat lies within 100 cycles before a launch, since a beat with a miss cannot be told from
+  one of hits at the ports until its launch (bench-01).
+- Hold at FF is +5.3 ps (signoff-20) against the goal of +5 ps. The router read +8.1 ps; the repair margins come from
+  route-06's extraction comparison, which was not repeated on route-07 or route-08.
+- The spare check's largest distance is 22.79 um against 25 um, and no metal-only fix has yet been made with the
+  spares.
+- The output buffers keep placement's size (676 SLVT BUFx3), and the Liberty check's 30 ps pessimism bound was not
+  lowered.
+- Power and drop rest on the register files' assumed 3 mW and typical-only views, so they stay estimates.
+
 ## Release 1.4
 
 Release 1.4 is a new base layout of release 1.3's RTL, built by the main flow from synthesis to GDS with no ECO

@@ -13,7 +13,8 @@ in the vaf interface specification. This document gives what the GPU level
 needs to place, connect, time, test and power the copies.
 
 Figures from layout and sign-off name the sign-off run that made them (run
-record signoff-15, release 1.4; release 1.3's came from signoff-10, release
+record signoff-20, release 1.5; release 1.4's came from signoff-15, release
+1.3's from signoff-10, release
 1.2's from signoff-08 and release 1.1's from signoff-06). Figures marked (estimate) rest on the
 register file macros, whose timing view is typical-only and whose power is an
 assumed 3 mW each.
@@ -583,11 +584,11 @@ Uncertainty is 30 ps for setup and 8 ps for hold on both clocks, with a 5%
 on-chip variation derate on cells and wires and 10% on the register file
 macros.
 
-The block's clock tree is balanced inside the block. In signoff-15 its mean
-latency from the ``clk`` pin to the registers was 237.0 ps at SS, 176.1 ps at
-TT and 142.5 ps at FF, and 138.3 ps, 102.8 ps and 82.5 ps from ``pclk``. The
-skew of ``clk`` at the registers was 27.1 ps, and the port registers lay
-within 12.5 ps of the mean.
+The block's clock tree is balanced inside the block. In signoff-20 its mean
+latency from the ``clk`` pin to the registers was 246.4 ps at SS, 184.0 ps at
+TT and 149.3 ps at FF, and 102.9 ps, 76.6 ps and 61.7 ps from ``pclk``. The
+skew of ``clk`` at the registers was 25.0 ps, and the port registers lay
+within 14.7 ps of the mean.
 
 Resets
 ======
@@ -759,22 +760,22 @@ their output registers in the cycle they arrive. ``launch_ready`` goes
 furthest, through the converter's three stages. No output depends on an input
 in the same cycle.
 
-.. list-table:: Block figures, signoff-15
+.. list-table:: Block figures, signoff-20
    :header-rows: 1
    :widths: 60 40
 
    * - Figure
      - Value
    * - Worst setup slack, ``func``, SS
-     - +52.4 ps, into the converter's launch register
+     - +46.2 ps, in the fetch generator's address stage
    * - Worst hold slack, ``func``, FF
-     - +6.4 ps, at a line buffer macro's write data
+     - +5.3 ps, at a line buffer macro's write address
    * - ``clk`` skew at the registers
-     - 27.1 ps
+     - 25.0 ps
    * - Port registers, farthest from the mean arrival
-     - 12.5 ps
+     - 14.7 ps
    * - Clock slew at the registers, TT
-     - 32.3 ps
+     - 37.0 ps
 
 Scan
 ====
@@ -886,20 +887,20 @@ lie at x 126.418 to 141.418 and 132.418 to 135.418, under the site at x 133.92.
      - Value
      - Run
    * - Power in the virus window, TT (estimate)
-     - 55.0 mW, about 79 mA per rail at 0.7 V
-     - signoff-15
+     - 54.8 mW, about 78 mA per rail at 0.7 V
+     - signoff-20
    * - Of that, the ten register file macros (estimate)
-     - 30.3 mW
-     - signoff-15
+     - 30.2 mW
+     - signoff-20
    * - Static drop from the block's bumps to its cells, virus window (estimate)
-     - VDD 1.08% (7.5 mV), VSS 1.12% (7.8 mV)
-     - signoff-15
+     - VDD 1.08% (7.6 mV), VSS 1.13% (7.9 mV)
+     - signoff-20
    * - The same at 1.25 times virus power (estimate)
-     - VDD 1.34%, VSS 1.40%
-     - signoff-15
+     - VDD 1.35%, VSS 1.41%
+     - signoff-20
    * - Worst clock cell or macro, virus window (estimate)
-     - VDD 1.08%, VSS 1.12%, both at macro clock buffers
-     - signoff-15
+     - VDD 1.08%, VSS 1.13%, both at macro clock buffers
+     - signoff-20
 
 The power figure is averaged over the virus window, the steady phase of the
 virus run between the markers that its testbench prints (1,311 to 4,193 ns of
@@ -918,24 +919,24 @@ bumps are:
 
    * - Where
      - Block, release 1.0.1
-     - Block, releases 1.1 to 1.4
-     - Left to the GPU level, releases 1.1 to 1.4
+     - Block, releases 1.1 to 1.5
+     - Left to the GPU level, releases 1.1 to 1.5
    * - every cell, VDD
      - 1.65
      - 1.34 to 1.35
      - 1.65 (11.6 mV)
    * - every cell, VSS
      - 1.92
-     - 1.39 to 1.40
-     - 1.60 (11.2 mV)
+     - 1.39 to 1.41
+     - 1.59 (11.1 mV)
    * - clock buffers, clock gates, macros, VDD
      - 1.65
      - 1.34 to 1.35
      - 0.65 (4.6 mV)
    * - clock buffers, clock gates, macros, VSS
      - 1.92
-     - 1.39 to 1.40
-     - 0.60 (4.2 mV)
+     - 1.39 to 1.41
+     - 0.59 (4.1 mV)
 
 In every release the worst cells are the clock buffers at the clock pins of
 line buffer macros 3 (VDD, at 170.96, 125.55) and 2 (VSS, at 141.32, 125.82),

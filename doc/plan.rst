@@ -1614,8 +1614,8 @@ with 1,120 gates and 56 flops, about 1.7% of the 67,208 logic cells of the
 synthesized netlist. A further scan flop on ``pclk`` with its own tie cell
 stands at the mean place of the APB registers, for a fix in that domain. Every
 logic cell must lie within 25 um of a complete cluster, in a straight line
-between cell centres, and the farthest lay 22.85 um away in route-06 and
-22.75 um away in route-07, the release layout.
+between cell centres, and the farthest lay 22.85 um away in route-06,
+22.75 um in route-07 and 22.79 um in route-08, release 1.5's layout.
 
 One cluster can build any of these alone: a condition of up to about a dozen
 two-input terms, a 4-bit equality compare (four XOR or XNOR and three NAND or

@@ -32,3 +32,4 @@ route-07,finish,42.1,,8.0,13,0,15035,80874
 signoff-15,signoff,52.4,794.6,6.4,,0,14914,76733
 signoff-16,signoff,52.4,794.6,6.4,,0,14914,76733
 route-08,finish,41.3,,8.1,26,0,15118,81246
+signoff-20,signoff,46.2,786.5,5.3,,0,14997,77105

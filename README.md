@@ -46,35 +46,35 @@ that power in brackets.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock, SS 0.63 V 100 C, setup | 943 ps, 30 ps uncertainty, 5% OCV; goal +40 ps since release 1.3 | +52.4 ps slack (release 1.3: +44.6) | signoff-15 | met |
-| Hold at SS and FF | 8 ps uncertainty; goal +5 ps since release 1.3 | +6.4 ps (FF; release 1.3: +6.6) | signoff-15 | met |
-| Shift mode, 100 MHz | 10 ns, 4 ns tester budget on every functional port | +794.6 ps setup, +6.4 ps hold | signoff-15 | met |
-| APB 100 MHz, asynchronous crossings | 943 ps max delay | timed, crossings check passes | signoff-15 | met |
-| Port budgets | index 470, AXI 470/510, launch and setup 380, return 425, APB 4 ns, scan 470 ps | in the SDC, sdc check 23 of 23 | signoff-15 | met |
-| `launch_ready` used unregistered (plan, Port budgets) | 380 ps outside | +161.4 ps setup at SS, +9.9 ps hold at FF (own timer session on signoff-06's parasitics); on later layouts only sign-off's slack check, which times these paths among all others, was run | signoff-06, signoff-15 | met, exception stated |
-| Core clock skew | 80 ps; own with macro pins 72 ps SS, 45 ps FF from release 1.3 | 27.1 ps (sign-off); own with macro pins: 58.2 ps SS, 35.8 ps FF | signoff-15, check-clock-skew | met |
-| Port registers against the mean arrival | 5% of the period (47.2 ps) | 12.5 ps | signoff-15 | met |
-| SLVT share | at most 35% | 2.4% of the final netlist (own) | check-slvt-final | met |
-| Power, virus window, TT | none (macros 3 mW each) | 55.0 mW, 30.3 mW of it in the ten macros (estimate) | signoff-15 | measured |
-| Static IR drop, VDD | 3% at 1.25 x virus power (2.4% at it) | 1.08% (1.34%) | signoff-15 | met |
-| Static IR drop, VSS | 3% at 1.25 x virus power (2.4% at it) | 1.12% (1.40%) | signoff-15 | met |
-| IR at clock buffers, clock gates, macros | 2% at 1.25 x virus power (1.6% at it) | VDD 1.08% (1.34%), VSS 1.12% (1.40%), both at macro clock buffers (own) | ir_clock_macro on signoff-15 | met |
-| IR within one bump pitch of the monitor | as above | VDD 0.87%, VSS 0.80% (own) | ir_clock_macro on signoff-15 | met |
-| Release 1.1 on: drop at every cell | 2.0% at 1.25 x virus power (1.6% at it), goal in the configuration | 1.12% (1.40%) | signoff-15 | met |
-| Release 1.1 on: drop at clock buffers, clock gates, macros | 1.5% at 1.25 x virus power (1.2% at it, own) | VDD 1.08% (1.34%), VSS 1.12% (1.40%) | ir_clock_macro on signoff-15 | met |
-| Release 1.1 on: floorplan of release 1.0.1 | outline, signal pins, bump pads, monitor openings | equal (own, 1,188 pins, 7 pads); the LEF equals the committed one byte for byte | check-abstract, check-floorplan on signoff-15's layout | met |
-| Miss stream rate | 1 vertex a cycle | 1.0 | bench stream | met |
-| All-hit rate | 1 triangle a cycle | 1.0 | bench hits | met |
-| All-hit latency | 9 cycles | 9 | bench hits | met |
-| Starting utilization | 47% | 47.31% of the frozen core at the floorplan, 55.28% after routing (own) | check-utilization | met |
-| Scan | full scan, 16 chains; from release 1.4 the clk chains within 5% of each other, spare flops off them | every one of the 16 chains shifts a pattern through, 0 failing; clk chains 1,031 to 1,032 flops (0.10%); 57 spare flops on no chain (own) | check-scan-final | met |
+| Core clock, SS 0.63 V 100 C, setup | 943 ps, 30 ps uncertainty, 5% OCV; goal +40 ps since release 1.3 | +46.2 ps slack (release 1.4: +52.4) | signoff-20 | met |
+| Hold at SS and FF | 8 ps uncertainty; goal +5 ps since release 1.3 | +5.3 ps (FF; release 1.4: +6.4) | signoff-20 | met |
+| Shift mode, 100 MHz | 10 ns, 4 ns tester budget on every functional port | +786.5 ps setup, +5.3 ps hold | signoff-20 | met |
+| APB 100 MHz, asynchronous crossings | 943 ps max delay | timed, crossings check passes | signoff-20 | met |
+| Port budgets | index 470, AXI 470/510, launch and setup 380, return 425, APB 4 ns, scan 470 ps | in the SDC, sdc check 23 of 23 | signoff-20 | met |
+| `launch_ready` used unregistered (plan, Port budgets) | 380 ps outside | +161.4 ps setup at SS, +9.9 ps hold at FF (own timer session on signoff-06's parasitics); on later layouts only sign-off's slack check, which times these paths among all others, was run | signoff-06, signoff-20 | met, exception stated |
+| Core clock skew | 80 ps; own with macro pins 72 ps SS, 45 ps FF from release 1.3 | 25.0 ps (sign-off); own with macro pins: 60.3 ps SS, 39.7 ps FF | signoff-20, check-clock-skew | met |
+| Port registers against the mean arrival | 5% of the period (47.2 ps) | 14.7 ps | signoff-20 | met |
+| SLVT share | at most 35% | 2.3% of the final netlist (own) | check-slvt-final | met |
+| Power, virus window, TT | none (macros 3 mW each) | 54.8 mW, 30.2 mW of it in the ten macros (estimate) | signoff-20 | measured |
+| Static IR drop, VDD | 3% at 1.25 x virus power (2.4% at it) | 1.08% (1.35%) | signoff-20 | met |
+| Static IR drop, VSS | 3% at 1.25 x virus power (2.4% at it) | 1.13% (1.41%) | signoff-20 | met |
+| IR at clock buffers, clock gates, macros | 2% at 1.25 x virus power (1.6% at it) | VDD 1.08% (1.35%), VSS 1.13% (1.41%), both at macro clock buffers (own) | ir_clock_macro on signoff-20 | met |
+| IR within one bump pitch of the monitor | as above | VDD 0.86%, VSS 0.79% (own) | ir_clock_macro on signoff-20 | met |
+| Release 1.1 on: drop at every cell | 2.0% at 1.25 x virus power (1.6% at it), goal in the configuration | 1.13% (1.41%) | signoff-20 | met |
+| Release 1.1 on: drop at clock buffers, clock gates, macros | 1.5% at 1.25 x virus power (1.2% at it, own) | VDD 1.08% (1.35%), VSS 1.13% (1.41%) | ir_clock_macro on signoff-20 | met |
+| Release 1.1 on: floorplan of release 1.0.1 | outline, signal pins, bump pads, monitor openings | equal (own, 1,188 pins, 7 pads); the LEF equals the committed one byte for byte | check-abstract, check-floorplan on route-08 | met |
+| Miss stream rate | 1 vertex a cycle | 1.0 as a list, a strip and a fan (release 1.4: 0.8 as a strip or fan) | signoff-20 bench stream | met |
+| All-hit rate | 1 triangle a cycle | 1.0 | signoff-20 bench hits | met |
+| All-hit latency | 9 cycles | 9, also while `RELEASE_AHEAD` is raised | signoff-20 bench hits | met |
+| Starting utilization | 47% | 47.56% of the frozen core at the floorplan, 55.59% after routing (own) | check-utilization | met |
+| Scan | full scan, 16 chains; from release 1.4 the clk chains within 5% of each other, spare flops off them | every one of the 16 chains shifts a pattern through, 0 failing; clk chains 1,033 to 1,034 flops (0.10%); 57 spare flops on no chain (own) | check-scan-final | met |
 | Control outputs after reset | never unknown | 0 unknown edges (own, four-state) | check-control-x | met |
-| Coverage | 90% of lines and branches | 99.84% lines, 99.56% branches | signoff-15 | met |
-| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | signoff-15 | met |
-| Cells | about 50,000 (lock: 100,000) | 67,368 at synthesis, SLOTS 24; 75,387 in the layout and 1,346 spares | signoff-15 | above the plan |
+| Coverage | 90% of lines and branches | 99.84% lines, 99.57% branches | signoff-20 | met |
+| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | signoff-20 | met |
+| Cells | about 50,000 (lock: 100,000) | 68,143 at synthesis, SLOTS 24; 77,105 placed in the layout, 1,346 of them spares | signoff-20 | above the plan |
 
 The IR maps of the virus window are [doc/ir/VDD_drop.png](doc/ir/VDD_drop.png) and
-[doc/ir/VSS_drop.png](doc/ir/VSS_drop.png), drawn by `scripts/ir_clock_macro.py` from signoff-15's voltages.
+[doc/ir/VSS_drop.png](doc/ir/VSS_drop.png), drawn by `scripts/ir_clock_macro.py` from signoff-20's voltages.
 The integration notes for the GPU team are [doc/integration.rst](doc/integration.rst).
 
 Open items:

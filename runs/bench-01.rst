@@ -6,7 +6,9 @@ interface specification. Each got a test in an existing testbench run that
 fails on release 1.4's RTL, and each was mended where its cause lies. The bench
 still has twelve runs, and together they simulate in 5 s of the 40 s allowed.
 Figures for release 1.4 come from the new testbench on release 1.4's RTL
-(commit 10502b2), those for release 1.5 from the sign-off bench of the recorded
+(commit 10502b2; the final testbench of commit b84e0b5 was run on it again and
+fails the draws run with 21 errors, the stream run with 8, the formats run on
+the line buffer's assertion and the hits run with 5), those for release 1.5 from the sign-off bench of the recorded
 run signoff-20 (commit b84e0b5).
 
 ATTR_COUNT written while a vertex is in flight
@@ -75,8 +77,8 @@ assembly writes no token beat at the edge after a beat was admitted while no
 miss was outstanding. The hits run ends with nine rounds from a core reset in
 which ``RELEASE_AHEAD`` is raised during all-hit beats offered at every edge::
 
-  release 1.4: ERROR cycle 5548: all-hit triangle took 16 cycles from its last index to setup
-               (14 errors, 10 to 16 cycles)
+  release 1.4: ERROR cycle 9353: all-hit triangle took 16 cycles from its last index to setup, sent at cycle 9247
+               (5 errors, 10 to 17 cycles; the first form of the check gave 14 errors, 10 to 16 cycles)
   release 1.5: RELEASE_AHEAD 4 to 20 during all-hit fan beats: 108 triangles measured after the raise, 0 misses
                FIGURE hit_latency_cycles 9
 

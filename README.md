@@ -126,7 +126,7 @@ timing models and spare list committed) ended with SIGNOFF PASS: 29 checks passe
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
 | Sign-off of the new layout | SIGNOFF PASS, no ECO stage, no history | recorded run PASS, 29 checks, 35 min; release run: section text above | signoff-20 (recorded), signoff-21 (release) | met |
-| Defect tests on release 1.4's RTL | each fails | draws 21 errors, stream 8, formats stopped by the line buffer assertion, hits 14 | bench-01 | met |
+| Defect tests on release 1.4's RTL | each fails | draws 21 errors, stream 8, formats stopped by the line buffer assertion, hits 5 (the final testbench on release 1.4's RTL) | bench-01 | met |
 | Each part of release 1.4 put back alone (own) | each run fails with that defect's errors only | 5 of 5 cases fail as they must | check-bench-cases | met |
 | `ATTR_COUNT` written in flight | each vertex launched whole with the old or the new count | 136 old, 24 new, 0 neither | signoff-20 bench, draws | met |
 | `DESC_FORMAT` written in flight | no assertion fires, other attributes exact | no assertion; 8,650 results checked, 3,842 left out after a write | signoff-20 bench, formats | met |

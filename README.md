@@ -8,12 +8,16 @@ launch with their slot. Configuration is over APB4 on its own clock.
 
 ![layout](doc/layout.png)
 
-**Status: release 1.4 is signed off** (commit c1a1407, release run signoff-16). It is a new base layout of
-release 1.3's RTL built by the main flow on the frozen outline, pins and grid, with 1,346 spare cells for fixes in
-metal alone (section Release 1.4 below). The recorded run signoff-15 (commit 6914f36) and the release run signoff-16
-(depth-one clone beside the lock folder, `build/` empty) gave SIGNOFF PASS, and every own check and view check
-passed. The figures in the table below are signoff-15's unless a row names another run; the hand-off views in
-[views/](views/), the layout picture and the drop maps are release 1.4's. The build needs no history.
+**Status: release 1.5 is signed off** (commit 79e860d, release run signoff-21). It mends four RTL defects and the
+placement stage's stop on unconstrained endpoints of release 1.4, and is a new layout of the mended RTL built by the
+main flow on the frozen outline, pins and grid, with the 1,346 spare cells (section Release 1.5 below). The recorded
+run signoff-20 (commit b84e0b5) and the release run signoff-21 (depth-one clone beside the lock folder, `build/`
+empty) gave SIGNOFF PASS, and every own check and view check passed. The figures in the table below are
+signoff-20's unless a row names another run; the hand-off views in [views/](views/), the layout picture and the
+drop maps are release 1.5's. The build needs no history. Main continues past the release commit with documents
+only.
+
+**Release 1.4** (commit c1a1407, release run signoff-16) stays buildable from its commit (section Release 1.4).
 
 **Release 1.3** (commit fe659f2, release run signoff-11) stays buildable from its commit with the history back to
 commit 56a2dd6 (section Release 1.3).
@@ -121,11 +125,18 @@ are [runs/bench-01.rst](runs/bench-01.rst), [runs/route-08.rst](runs/route-08.rs
 
 The recorded run signoff-20 (commit b84e0b5, `signoff run signoff/vaf.toml -j 8 --record` on route-08 with its
 timing models and spare list committed) ended with SIGNOFF PASS: 29 checks passed, none failed, and it wrote
-`runs/signoff.csv`. The release run signoff-21 follows on the commit that holds that record.
+`runs/signoff.csv`. Release 1.5 is commit 79e860d, which holds that record. Its release run signoff-21 (`make signoff
+SIGNOFF_FLAGS=--release` from a depth-one clone beside the lock folder, with `build/` empty) ended with SIGNOFF
+PASS: 30 checks passed, none failed, nothing is pending, lock compared, rebuilt 8 of 8 and record 21 of 21, and its
+layout was byte for byte that of signoff-20. Every own check and every view check passed in it, and `make` exited
+0 after 1 h 30 min. `make check-bad-inputs` (19 faulty inputs, the new `place_unconstrained_port` among them),
+`make check-views-bad-inputs` (11) and `make check-netlist-view-bad-input` were run on route-08 in the main
+checkout and every case failed as it must.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Sign-off of the new layout | SIGNOFF PASS, no ECO stage, no history | recorded run PASS, 29 checks, 35 min; release run: section text above | signoff-20 (recorded), signoff-21 (release) | met |
+| Sign-off of the new layout | SIGNOFF PASS, no ECO stage, no history | PASS, 29 checks; release run 30 checks, record 21 of 21 | signoff-20 (recorded), signoff-21 (release) | met |
+| View checks of the release run | every one passes | LEF, abstract, five timing models, netlist view, SPEF, SDC and drop maps pass | check-views in signoff-21 | met |
 | Defect tests on release 1.4's RTL | each fails | draws 21 errors, stream 8, formats stopped by the line buffer assertion, hits 5 (the final testbench on release 1.4's RTL) | bench-01 | met |
 | Each part of release 1.4 put back alone (own) | each run fails with that defect's errors only | 5 of 5 cases fail as they must | check-bench-cases | met |
 | `ATTR_COUNT` written in flight | each vertex launched whole with the old or the new count | 136 old, 24 new, 0 neither | signoff-20 bench, draws | met |

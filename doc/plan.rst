@@ -92,7 +92,7 @@ Units
      - ``vaf_index_test``
      - input slice, tag array of ``SLOTS`` x 32 bits in flops, 4 x ``SLOTS``
        comparators, in-beat deduplication, allocation, FIFO of released
-       slots, release pointer, held set, primitive state and triangle plan of
+       slots, allocation order, held set, primitive state and triangle plan of
        the beat, hit-latency admission, ``STATUS.busy``
    * - Primitive assembly
      - ``vaf_prim_assembly``
@@ -521,12 +521,22 @@ Release
 
 The release logic works while fewer than ``RELEASE_AHEAD`` slots are released
 after this cycle's allocation and fewer than five tokens are not yet queued.
-It examines four slots each cycle in ring order from the release pointer,
-releases the first that is live and not held, and moves the pointer past it.
-When none of the four can be released, the pointer moves on by four, so that
-a run of held slots cannot stop the release. Releasing clears the slot's tag
-and live bit and sends a release token to primitive assembly with the count
-of misses allocated up to and including the beat tested in that cycle.
+It releases the live slot that was allocated earliest and is not held, one a
+cycle, so slots are released in the order the misses took them. A slot that
+stays held, such as the first vertex of a fan for the whole draw, is passed
+over and released as soon as it is let go, and the order of the others is
+kept. Releasing clears the slot's tag and live bit and sends a release token
+to primitive assembly with the count of misses allocated up to and including
+the beat tested in that cycle.
+
+The allocation order is kept as one flop for each pair of slots (276 at
+``SLOTS`` 24), written when either slot of the pair is allocated. A slot
+allocated in a cycle is newer than every other, and the misses of one beat are
+ordered by lane. A slot is the earliest when no other live slot that is not
+held was allocated before it, so the choice is one level of AND-OR over the
+pairs and needs no pointer. The order needs no reset, because only live slots
+are compared, and a slot's order to every live slot is written when it is
+allocated.
 
 The held set is formed in the index test from primitive assembly's state
 before the beat under test (the last vertex when one or two are recorded, the

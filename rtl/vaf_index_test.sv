@@ -103,8 +103,10 @@ module vaf_index_test #(
   logic [5:0]             fifo_head;
   logic [5:0]             fifo_tail;
   logic [5:0]             fifo_count;
-  logic [5:0]             release_pointer;
-  logic [SLOTS-1:0]       release_onehot;
+  // allocation order, a bit for each pair i < j, set when slot i was allocated before slot j
+  localparam int PAIRS = SLOTS * (SLOTS - 1) / 2;
+
+  logic [PAIRS-1:0]       older;
   logic [8:0]             miss_count;
 
   // assembly state after the last tested beat
@@ -116,6 +118,10 @@ module vaf_index_test #(
   logic [5:0]             anchor_slot;
   logic                   first_pending;
   logic [2:0]             beat_writes;
+
+  function automatic int pair(input int i, input int j);
+    return i * SLOTS - i * (i + 1) / 2 + j - i - 1;
+  endfunction
 
   function automatic logic [5:0] slot_add(input logic [5:0] slot, input logic [2:0] step);
     logic [6:0] sum;
@@ -431,15 +437,10 @@ module vaf_index_test #(
   logic [SLOTS-1:0] held;
   logic [SLOTS-1:0] excluded;
   logic             release_enable;
-  logic [4:0][5:0]  examine_slot;
-  logic [4:0][SLOTS-1:0] examine_select;
-  logic [3:0]       candidate;
-  logic [3:0]       release_first;
+  logic [SLOTS-1:0] candidate;
   logic             release_valid;
   logic [5:0]       release_slot;
-  logic [5:0]       release_next;
   logic [SLOTS-1:0] release_select;
-  logic [SLOTS-1:0] release_next_onehot;
 
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
@@ -461,40 +462,30 @@ module vaf_index_test #(
 
   assign release_enable = (release_below[0] || (go && release_below[miss_total])) && unplaced < 6'd5;
 
-  // the pointer is kept in binary and one-hot, so the four examined slots are rotations of the one-hot
+  // the earliest allocated slot that is live and not excluded
   logic [SLOTS-1:0] free_slot;
 
   assign free_slot = live & ~excluded;
 
   always_comb begin
-    for (int j = 0; j < 5; j++) begin
-      examine_slot[j] = slot_add(release_pointer, 3'(j));
-      examine_select[j] = (release_onehot << j) | (release_onehot >> (SLOTS - j));
-    end
-    for (int j = 0; j < 4; j++) begin
-      candidate[j] = |(examine_select[j] & free_slot);
-    end
-    release_first[0] = candidate[0];
-    release_first[1] = candidate[1] && !candidate[0];
-    release_first[2] = candidate[2] && candidate[1:0] == 2'd0;
-    release_first[3] = candidate[3] && candidate[2:0] == 3'd0;
-    release_valid = release_enable && candidate != 4'd0;
-    release_slot = '0;
-    for (int j = 0; j < 4; j++) begin
-      release_slot = release_slot | (examine_slot[j] & {6{release_first[j]}});
-    end
-    release_next = examine_slot[4];
-    release_select = '0;
-    release_next_onehot = examine_select[4];
-    if (release_valid) begin
-      release_next = '0;
-      release_next_onehot = '0;
-      for (int j = 0; j < 4; j++) begin
-        release_next = release_next | (examine_slot[j + 1] & {6{release_first[j]}});
-        release_select = release_select | (examine_select[j] & {SLOTS{release_first[j]}});
-        release_next_onehot = release_next_onehot | (examine_select[j + 1] & {SLOTS{release_first[j]}});
+    for (int i = 0; i < SLOTS; i++) begin
+      logic blocked;
+      blocked = 1'b0;
+      for (int j = 0; j < SLOTS; j++) begin
+        if (j < i) begin
+          blocked = blocked | (free_slot[j] && older[pair(j, i)]);
+        end else if (j > i) begin
+          blocked = blocked | (free_slot[j] && !older[pair(i, j)]);
+        end
       end
+      candidate[i] = free_slot[i] && !blocked;
     end
+    release_valid = release_enable && candidate != '0;
+    release_slot = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      release_slot = release_slot | (6'(s) & {6{candidate[s]}});
+    end
+    release_select = release_valid ? candidate : '0;
   end
 
   // the four head slots are registered so allocation starts from flops, and they are refilled from the eight
@@ -534,8 +525,6 @@ module vaf_index_test #(
       fifo_count <= 6'(SLOTS);
       release_ahead <= 6'd20;
       unplaced_before <= '0;
-      release_pointer <= '0;
-      release_onehot <= SLOTS'(1);
       miss_count <= '0;
     end else begin
       // the setting is copied here, away from the register file, to start the slot checks from a flop
@@ -557,11 +546,32 @@ module vaf_index_test #(
       end
       fifo_tail <= slot_add(fifo_tail, 3'(release_valid));
       fifo_count <= release_valid ? count_grown[allocate_count] : count_next[allocate_count];
-      if (release_enable) begin
-        release_pointer <= release_next;
-        release_onehot <= release_next_onehot;
-      end
       miss_count <= misses_next[allocate_count];
+    end
+  end
+
+  // allocation order
+  // a slot allocated now is newer than every other, and the misses of one beat are ordered by lane
+  logic [SLOTS-1:0][1:0] allocate_rank;
+
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      allocate_rank[s] = '0;
+      for (int k = 0; k < 4; k++) begin
+        allocate_rank[s] = allocate_rank[s] | (2'(k) & {2{head_select[k][s]}});
+      end
+    end
+  end
+
+  // only live slots are compared, and a slot's order to every live slot is written when it is allocated, so the
+  // order needs no reset
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < SLOTS; i++) begin
+      for (int j = i + 1; j < SLOTS; j++) begin
+        if (tag_write[i] || tag_write[j]) begin
+          older[pair(i, j)] <= !tag_write[i] || (tag_write[j] && allocate_rank[i] < allocate_rank[j]);
+        end
+      end
     end
   end
 
@@ -697,6 +707,9 @@ module vaf_index_test #(
 
   assert property (@(posedge clk) disable iff (core_reset !== 1'b0) (tag_valid & ~live) == '0)
     else $error("valid tag on a released slot");
+
+  assert property (@(posedge clk) disable iff (core_reset !== 1'b0) $onehot0(candidate))
+    else $error("more than one earliest allocated slot");
 
   // the launch gate compares counts modulo 512
   assert property (@(posedge clk) disable iff (core_reset !== 1'b0) 9'(miss_count - launch_count) < 9'd128)

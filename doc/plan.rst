@@ -1192,12 +1192,16 @@ selected with ``+test=`` and its name. The testbench runs at the default
      - Figures
    * - ``stream``
      - every index misses, sequential, ``ATTR_COUNT`` 4, four FP32 x1
-       attributes at stride 16 and offsets 0, 4, 8, 12 from one base, bases
+       attributes at stride 16 and offsets 0, 4, 8, 12 from one base,
+       L = 32, credits returned R = 8 cycles after each token. First bases
        0, 4, 8 and 12 modulo 16, each as a list, a strip and a fan in a draw
-       of 256 vertices with its own window (vertices 64 to 248), L = 32,
-       credits returned R = 8 cycles after each token, a failure below 1.0
-       in any draw
-     - ``FIGURE miss_vertices_per_cycle`` (lowest window)
+       of 256 vertices, drained after each draw, with its own window
+       (vertices 64 to 248). Then, after a core reset of the minimum length
+       and at the reset value of ``RELEASE_AHEAD``, four fans, a list and a
+       strip of 1,024 new indices each at base 0 modulo 16, offered back to
+       back at every edge, each with its own window (vertices 200 to 900).
+       A draw below 1.0 fails, named by topology and by base or position
+     - ``FIGURE miss_vertices_per_cycle`` (lowest window of the 18 draws)
    * - ``hits``
      - ``ATTR_COUNT`` 2, for lists, strips and fans a warm-up of
        ``SLOTS`` - ``RELEASE_AHEAD`` indices, drained, then every index

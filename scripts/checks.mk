@@ -169,7 +169,7 @@ check-bad-inputs: $(CHECKS_DIR)/placed.v $(LAYOUT_FLOORPLAN).def $(LAYOUT_PRE_CT
 .PHONY: check-bench-cases
 
 COUNT_ERRORS := ^ERROR cycle [0-9]+: index [0-9a-f]+ launched as [0-9]+ groups that fit neither the old ATTR_COUNT
-STREAM_ERRORS := ^ERROR cycle [0-9]+: stream as a (strip|fan) at base [0-9a-f]+ sustains 0\.[0-9]+ vertices per cycle, below one
+STREAM_ERRORS := ^ERROR cycle [0-9]+: stream as a ((strip|fan) at base [0-9a-f]+|(list|strip|fan), draw [0-9]+ of [0-9]+ back to back after a core reset,) sustains 0\.[0-9]+ vertices per cycle, below one
 LATENCY_ERRORS := ^ERROR cycle [0-9]+: all-hit triangle took [0-9]+ cycles from its last index to setup
 
 # a run that a design assertion stops prints no error of the testbench's own, and the simulator's message stands

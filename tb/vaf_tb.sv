@@ -661,6 +661,8 @@ module vaf_tb;
   task automatic test_stream();
     bit [39:0] bases [4];
     string names [3];
+    int sequence_topologies [6] = '{2, 2, 2, 2, 0, 1};
+    int sequence_length = 1024;
     bit [31:0] values[$];
     bit none[$];
     int first_vertex;
@@ -698,6 +700,36 @@ module vaf_tb;
         if (rate < worst) begin
           worst = rate;
         end
+      end
+    end
+    final_checks();
+
+    // from a core reset, four fans, a list and a strip of 1,024 indices each, offered back to back
+    pulse_core_reset(CORE_RESET_MIN);
+    repeat (4) @(posedge clk);
+    apb_queue::configure_stream(bases[0], 4);
+    apb_sync();
+    first_vertex = vertex_cycles.size();
+    foreach (sequence_topologies[d]) begin
+      index_stream::sequence_values(values, 32'(40000 + 2000 * d), sequence_length);
+      index_stream::push_draw(values, none, sequence_topologies[d], 0, 1, 1, 0);
+    end
+
+    // the draws together can take longer than one drain may wait, so their launches are awaited first
+    while (vertex_cycles.size() < first_vertex + sequence_length * $size(sequence_topologies) && !stop_requested) begin
+      @(posedge clk);
+    end
+    wait_drained();
+    foreach (sequence_topologies[d]) begin
+      rate = model::window_rate(vertex_cycles, first_vertex + sequence_length * d + 200, first_vertex + sequence_length * d + 900);
+      $display("stream %s, draw %0d of %0d back to back: %0.4f vertices per cycle", names[sequence_topologies[d]], d + 1,
+               $size(sequence_topologies), rate);
+      if (rate < 1.0) begin
+        fail($sformatf("stream as a %s, draw %0d of %0d back to back after a core reset, sustains %0.4f vertices per cycle, below one",
+                       names[sequence_topologies[d]], d + 1, $size(sequence_topologies), rate));
+      end
+      if (rate < worst) begin
+        worst = rate;
       end
     end
     final_checks();

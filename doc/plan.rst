@@ -1210,10 +1210,15 @@ selected with ``+test=`` and its name. The testbench runs at the default
        and 4, the first ``SLOTS`` - ``RELEASE_AHEAD`` misses of a draw,
        led by a beat of 0 to 3 misses so that each slot from 3 up is taken
        at every miss position of a beat, and four times as many hits on
-       them with holes and restarts. Last, nine rounds from a core reset
+       them with holes and restarts. Last, ten rounds from a core reset
        in which ``RELEASE_AHEAD`` is raised during all-hit beats offered at
-       every edge (4 to 20 after a fan of 16 misses, then random values and
-       topologies). A launch in any hit phase fails, and so does a triangle
+       every edge (4 to 20 after a fan and after a list of 16 misses, then
+       random values and topologies). The beats hit four of the misses,
+       taken after the others except for the first vertex of a fan, which
+       assembly holds. The raise releases no more slots than there are
+       other misses, so releasing the earliest allocated slot leaves the
+       hits in place.
+       A launch in any hit phase fails, and so does a triangle
        of the all-hit draws, or of the raise rounds away from a launch, that
        takes more than 9 cycles.
      - ``FIGURE hit_triangles_per_cycle`` (lowest topology),

@@ -808,12 +808,16 @@ module vaf_tb;
     hit_phase = 0;
   endtask
 
-  // all-hit beats while RELEASE_AHEAD is raised from low to high. After a core reset the hit set is the first four
-  // misses and the fillers follow, all of them live, so every beat hits until the raise. The releases that follow may
-  // take a slot of the hit set between two beats, and the triangles around such a miss are not held to the limit.
+  // all-hit beats while RELEASE_AHEAD is raised from low to high. After a core reset the fillers and the hit set are
+  // all live, so every beat hits until the raise, and the raise releases at most as many slots as there are fillers.
+  // The fillers are allocated ahead of the hit set, so that releases of the earliest allocated slot take them between
+  // beats and leave the hits. A fan keeps its first vertex in the hit set, since assembly holds that slot for the
+  // whole draw. Release order is free at the ports, so a round may still see misses, and the triangles around a miss
+  // are not held to the limit.
   task automatic release_raise_hits(input int topology_code, input int low, input int high, input int fillers, input int delay,
                                     input bit rotating, output int round_measured);
     bit [31:0] warm[$];
+    bit [31:0] warm_draw[$];
     bit [31:0] values[$];
     bit [31:0] order[$];
     bit taken [bit [31:0]];
@@ -839,8 +843,19 @@ module vaf_tb;
         warm.push_back(value);
       end
     end
+
+    // warm draw, fillers ahead of the hit set warm[0] to warm[3]
+    if (topology_code == 2) begin
+      warm_draw.push_back(warm[0]);
+    end
+    for (int i = 4; i < warm.size(); i++) begin
+      warm_draw.push_back(warm[i]);
+    end
+    for (int i = topology_code == 2 ? 1 : 0; i < 4; i++) begin
+      warm_draw.push_back(warm[i]);
+    end
     index_stream::clear_knobs();
-    index_stream::push_draw(warm, none, topology_code, 0, 1, 0, 0);
+    index_stream::push_draw(warm_draw, none, topology_code, 0, 1, 0, 0);
     wait_drained();
     repeat (10) @(posedge clk);
 
@@ -874,8 +889,8 @@ module vaf_tb;
     apb_sync();
     wait_drained();
     model::judge_hit_latencies(1);
-    $display("RELEASE_AHEAD %0d to %0d during all-hit %s beats: %0d triangles measured after the raise, %0d misses", low, high,
-             names[topology_code], hit_triangles_counted - measured, vertices_completed - launched);
+    $display("RELEASE_AHEAD %0d to %0d during all-hit %s beats after %0d fillers: %0d triangles measured after the raise, %0d misses",
+             low, high, names[topology_code], fillers, hit_triangles_counted - measured, vertices_completed - launched);
     round_measured = hit_triangles_counted - measured;
   endtask
 
@@ -903,11 +918,16 @@ module vaf_tb;
       fresh_slot_hits(4, lead, (lead + 1) % 3);
     end
 
-    // RELEASE_AHEAD raised during all-hit beats, first from 4 to 20 under a fan of 16, then at random
+    // RELEASE_AHEAD raised during all-hit beats, first from 4 to 20 under a fan and a list of 16, then at random
     // a round whose hits find a released slot can have every triangle near a launch, so only the rounds together
     // must measure some
     release_raise_hits(2, 4, 20, 12, $urandom_range(20, 60), 1, round_measured);
     raise_measured = round_measured;
+
+    // list beats occupy the index test in most cycles, so the first releases after the raise nearly always meet a
+    // beat there, where a fan's often fall between beats
+    release_raise_hits(0, 4, 20, 12, $urandom_range(20, 60), 0, round_measured);
+    raise_measured += round_measured;
     for (int round = 0; round < 8; round++) begin
       low = $urandom_range(4, 12);
       high = $urandom_range(low + 1, SLOTS - 4);

@@ -164,8 +164,8 @@ check-bad-inputs: $(CHECKS_DIR)/placed.v $(LAYOUT_FLOORPLAN).def $(LAYOUT_PRE_CT
 	  scripts/clock_skew.tcl,skew_counters_window)
 
 # testbench runs that must fail: release 1.2's index test and a copy with the strip winding cleared at idx_first,
-# each with only wrong-winding errors, the draw boundary stream without one primitive state, and release 1.4's
-# four defects, each part restored alone in a copy of the mended RTL
+# each with only wrong-winding errors, the draw boundary stream without one primitive state, release 1.4's four
+# defects and release 1.5's release order, each part restored alone in a copy of the mended RTL
 .PHONY: check-bench-cases
 
 COUNT_ERRORS := ^ERROR cycle [0-9]+: index [0-9a-f]+ launched as [0-9]+ groups that fit neither the old ATTR_COUNT
@@ -216,6 +216,7 @@ check-bench-cases:
 	@$(MAKE_CASE) token_alone_after_one_cycle rtl/vaf_prim_assembly.sv $(CASES_DIR)/token_alone_after_one_cycle.sv
 	@$(MAKE_CASE) hits_wait_for_reserve rtl/vaf_index_test.sv $(CASES_DIR)/hits_wait_for_reserve.sv
 	@$(MAKE_CASE) admission_without_token_beats rtl/vaf_index_test.sv $(CASES_DIR)/admission_without_token_beats.sv
+	@$(MAKE_CASE) release_by_ring_walk rtl/vaf_index_test.sv $(CASES_DIR)/release_by_ring_walk.sv
 	$(call expect_bench_failure,$(BENCH_CASE) --out $(CASES_DIR)/count_read_per_group --plusargs "+test=draws" \
 	  --replace rtl/vaf_fetch_gen.sv=$(CASES_DIR)/count_read_per_group.sv,count_read_per_group,$(COUNT_ERRORS))
 	$(call expect_assertion,$(BENCH_CASE) --out $(CASES_DIR)/format_read_at_lookup --plusargs "+test=formats" \
@@ -226,6 +227,8 @@ check-bench-cases:
 	  --replace rtl/vaf_index_test.sv=$(CASES_DIR)/hits_wait_for_reserve.sv,hits_wait_for_reserve,$(LATENCY_ERRORS))
 	$(call expect_bench_failure,$(BENCH_CASE) --out $(CASES_DIR)/admission_without_token_beats --plusargs "+test=hits" \
 	  --replace rtl/vaf_index_test.sv=$(CASES_DIR)/admission_without_token_beats.sv,admission_without_token_beats,$(LATENCY_ERRORS))
+	$(call expect_bench_failure,$(BENCH_CASE) --out $(CASES_DIR)/release_by_ring_walk --plusargs "+test=stream" \
+	  --replace rtl/vaf_index_test.sv=$(CASES_DIR)/release_by_ring_walk.sv,release_by_ring_walk,$(STREAM_ERRORS))
 
 # spare cells after placement, the clock tree and routing, and their hand-off list
 .PHONY: check-spares spare-list check-spares-bad-input

@@ -148,6 +148,63 @@ def unconstrain_port(source, output, port):
         raise SystemExit("budget of %s found %d times" % (port, removed))
 
 
+RING_WALK = """  logic [SLOTS-1:0] free_slot;
+  logic [5:0]       release_pointer;
+  logic [SLOTS-1:0] release_onehot;
+  logic [4:0][5:0]  examine_slot;
+  logic [4:0][SLOTS-1:0] examine_select;
+  logic [3:0]       window;
+  logic [3:0]       release_first;
+  logic [5:0]       release_next;
+  logic [SLOTS-1:0] release_next_onehot;
+
+  assign free_slot = live & ~excluded;
+
+  always_comb begin
+    for (int j = 0; j < 5; j++) begin
+      examine_slot[j] = slot_add(release_pointer, 3'(j));
+      examine_select[j] = (release_onehot << j) | (release_onehot >> (SLOTS - j));
+    end
+    for (int j = 0; j < 4; j++) begin
+      window[j] = |(examine_select[j] & free_slot);
+    end
+    release_first[0] = window[0];
+    release_first[1] = window[1] && !window[0];
+    release_first[2] = window[2] && window[1:0] == 2'd0;
+    release_first[3] = window[3] && window[2:0] == 3'd0;
+    release_valid = release_enable && window != 4'd0;
+    release_slot = '0;
+    candidate = '0;
+    for (int j = 0; j < 4; j++) begin
+      release_slot = release_slot | (examine_slot[j] & {6{release_first[j]}});
+      candidate = candidate | (examine_select[j] & {SLOTS{release_first[j]}});
+    end
+    release_next = examine_slot[4];
+    release_select = '0;
+    release_next_onehot = examine_select[4];
+    if (release_valid) begin
+      release_next = '0;
+      release_next_onehot = '0;
+      for (int j = 0; j < 4; j++) begin
+        release_next = release_next | (examine_slot[j + 1] & {6{release_first[j]}});
+        release_select = release_select | (examine_select[j] & {SLOTS{release_first[j]}});
+        release_next_onehot = release_next_onehot | (examine_select[j + 1] & {SLOTS{release_first[j]}});
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      release_pointer <= '0;
+      release_onehot <= SLOTS'(1);
+    end else if (release_enable) begin
+      release_pointer <= release_next;
+      release_onehot <= release_next_onehot;
+    end
+  end
+"""
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("case", choices=["scan_enable", "scan_clock", "scan_open", "netlist_cut",
@@ -157,7 +214,8 @@ def main():
                                          "floorplan_outline", "floorplan_pin_moved", "spares_cluster",
                                          "spares_tie_fanout", "output_buffer_moved", "place_unconstrained_port",
                                          "count_read_per_group", "format_read_at_lookup", "token_alone_after_one_cycle",
-                                         "hits_wait_for_reserve", "admission_without_token_beats"])
+                                         "hits_wait_for_reserve", "admission_without_token_beats",
+                                         "release_by_ring_walk"])
     parser.add_argument("source", nargs="?", help="netlist, floorplan DEF or RTL file to derive from")
     parser.add_argument("output")
     parser.add_argument("--macros", nargs="*", default=["macros/fakeregfile_128x64.sv", "macros/fakeregfile_64x64.sv"])
@@ -277,6 +335,14 @@ def main():
                                      "finish_after(finish_pending, 4'd3, tested_beats)", text)
         if count != 1 or count_tested != 1:
             raise SystemExit("token beats of the admission not found in %s" % args.source)
+    elif args.case == "release_by_ring_walk":
+        # release 1.5's release logic: a pointer walks the slots in ring order, releases the first of four that is
+        # live and not excluded, and moves on by four when none is. After a fan the release order leaves the
+        # allocation order and the pointer passes slots before they are allocated.
+        block = re.compile(r"  // the earliest allocated slot that is live and not excluded\n.*?\n  end\n", re.S)
+        text, count = block.subn(lambda match: RING_WALK, text)
+        if count != 1:
+            raise SystemExit("release by allocation order not found in %s" % args.source)
     elif args.case == "floorplan_rows":
         # the rows of the northern half are dropped, which halves the core
         heights = [int(y) for y in re.findall(r"^ROW \S+ \S+ \S+ (\S+) ", text, re.M)]

@@ -530,13 +530,15 @@ to primitive assembly with the count of misses allocated up to and including
 the beat tested in that cycle.
 
 The allocation order is kept as one flop for each pair of slots (276 at
-``SLOTS`` 24), written when either slot of the pair is allocated. A slot
-allocated in a cycle is newer than every other, and the misses of one beat are
-ordered by lane. A slot is the earliest when no other live slot that is not
-held was allocated before it, so the choice is one level of AND-OR over the
-pairs and needs no pointer. The order needs no reset, because only live slots
-are compared, and a slot's order to every live slot is written when it is
-allocated.
+``SLOTS`` 24). Each of the four slots at the head of the FIFO is written newer
+than every other slot in each cycle it waits there, and the head slots are
+ordered by their place in the FIFO, so a slot is the newest when a miss takes
+it and the misses of one beat are ordered by lane. The writes depend only on
+the registered head slots, not on the acceptance of the beat, which keeps the
+tag compare out of these 276 flops. A slot is the earliest when no other live
+slot that is not held was allocated before it, so the choice is one level of
+AND-OR over the pairs. The order of a released slot is never read, so the
+order needs no reset.
 
 The held set is formed in the index test from primitive assembly's state
 before the beat under test (the last vertex when one or two are recorded, the

@@ -551,25 +551,28 @@ module vaf_index_test #(
   end
 
   // allocation order
-  // a slot allocated now is newer than every other, and the misses of one beat are ordered by lane
-  logic [SLOTS-1:0][1:0] allocate_rank;
+  // a slot at the head of the FIFO is made newer than every other in each cycle it waits there, so it is the newest
+  // when a miss takes it, and the head slots are ordered as misses take them. Only live slots are compared, so the
+  // order of a released slot does not matter, it needs no reset, and go is kept out of these flops.
+  logic [SLOTS-1:0]      at_head;
+  logic [SLOTS-1:0][1:0] head_rank;
 
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
-      allocate_rank[s] = '0;
+      at_head[s] = 1'b0;
+      head_rank[s] = '0;
       for (int k = 0; k < 4; k++) begin
-        allocate_rank[s] = allocate_rank[s] | (2'(k) & {2{head_select[k][s]}});
+        at_head[s] = at_head[s] | head_select[k][s];
+        head_rank[s] = head_rank[s] | (2'(k) & {2{head_select[k][s]}});
       end
     end
   end
 
-  // only live slots are compared, and a slot's order to every live slot is written when it is allocated, so the
-  // order needs no reset
   always_ff @(posedge clk) begin
     for (int i = 0; i < SLOTS; i++) begin
       for (int j = i + 1; j < SLOTS; j++) begin
-        if (tag_write[i] || tag_write[j]) begin
-          older[pair(i, j)] <= !tag_write[i] || (tag_write[j] && allocate_rank[i] < allocate_rank[j]);
+        if (at_head[i] || at_head[j]) begin
+          older[pair(i, j)] <= !at_head[i] || (at_head[j] && head_rank[i] < head_rank[j]);
         end
       end
     end

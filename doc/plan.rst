@@ -92,7 +92,7 @@ Units
      - ``vaf_index_test``
      - input slice, tag array of ``SLOTS`` x 32 bits in flops, 4 x ``SLOTS``
        comparators, in-beat deduplication, allocation, FIFO of released
-       slots, allocation order, held set, primitive state and triangle plan of
+       slots, window of the oldest live slots, held set, primitive state and triangle plan of
        the beat, hit-latency admission, ``STATUS.busy``
    * - Primitive assembly
      - ``vaf_prim_assembly``
@@ -529,16 +529,18 @@ kept. Releasing clears the slot's tag and live bit and sends a release token
 to primitive assembly with the count of misses allocated up to and including
 the beat tested in that cycle.
 
-The allocation order is kept as one flop for each pair of slots (276 at
-``SLOTS`` 24). Each of the four slots at the head of the FIFO is written newer
-than every other slot in each cycle it waits there, and the head slots are
-ordered by their place in the FIFO, so a slot is the newest when a miss takes
-it and the misses of one beat are ordered by lane. The writes depend only on
-the registered head slots, not on the acceptance of the beat, which keeps the
-tag compare out of these 276 flops. A slot is the earliest when no other live
-slot that is not held was allocated before it, so the choice is one level of
-AND-OR over the pairs. The order of a released slot is never read, so the
-order needs no reset.
+The index test keeps the eight earliest allocated live slots, in allocation
+order, in a window of registers, and releases the first of them that is not
+held. At most seven slots are held, three for primitive assembly and four hit
+by the beat under test, so while more than seven slots are live one of the
+eight can always be released, and the choice is the same as over every live
+slot. The other live slots stay
+in allocation order in the FIFO's entries from the tail onwards, where the
+slots that misses took remain after the head has passed them. A release closes
+its gap in the window, which then takes the next oldest live slot from the
+FIFO entry eight places after the tail, or, while every live slot fits in the
+window, the slots that misses take in that cycle, in lane order. The window
+needs no reset, because a count of its valid entries is reset.
 
 The held set is formed in the index test from primitive assembly's state
 before the beat under test (the last vertex when one or two are recorded, the

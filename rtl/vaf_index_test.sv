@@ -103,10 +103,11 @@ module vaf_index_test #(
   logic [5:0]             fifo_head;
   logic [5:0]             fifo_tail;
   logic [5:0]             fifo_count;
-  // allocation order, a bit for each pair i < j, set when slot i was allocated before slot j
-  localparam int PAIRS = SLOTS * (SLOTS - 1) / 2;
+  // the earliest allocated live slots in allocation order, the rest of them in the FIFO entries from the tail
+  localparam int OLDEST = 8;
 
-  logic [PAIRS-1:0]       older;
+  logic [OLDEST-1:0][5:0] oldest_slot;
+  logic [3:0]             oldest_count;
   logic [8:0]             miss_count;
 
   // assembly state after the last tested beat
@@ -118,10 +119,6 @@ module vaf_index_test #(
   logic [5:0]             anchor_slot;
   logic                   first_pending;
   logic [2:0]             beat_writes;
-
-  function automatic int pair(input int i, input int j);
-    return i * SLOTS - i * (i + 1) / 2 + j - i - 1;
-  endfunction
 
   function automatic logic [5:0] slot_add(input logic [5:0] slot, input logic [2:0] step);
     logic [6:0] sum;
@@ -437,7 +434,8 @@ module vaf_index_test #(
   logic [SLOTS-1:0] held;
   logic [SLOTS-1:0] excluded;
   logic             release_enable;
-  logic [SLOTS-1:0] candidate;
+  logic [OLDEST-1:0] candidate;
+  logic [OLDEST-1:0] release_first;
   logic             release_valid;
   logic [5:0]       release_slot;
   logic [SLOTS-1:0] release_select;
@@ -462,30 +460,25 @@ module vaf_index_test #(
 
   assign release_enable = (release_below[0] || (go && release_below[miss_total])) && unplaced < 6'd5;
 
-  // the earliest allocated slot that is live and not excluded
+  // the earliest allocated slot that is live and not excluded. At most three slots are held and four hit, so
+  // with more than seven live slots one of the eight oldest can always be released.
   logic [SLOTS-1:0] free_slot;
 
   assign free_slot = live & ~excluded;
 
   always_comb begin
-    for (int i = 0; i < SLOTS; i++) begin
-      logic blocked;
-      blocked = 1'b0;
-      for (int j = 0; j < SLOTS; j++) begin
-        if (j < i) begin
-          blocked = blocked | (free_slot[j] && older[pair(j, i)]);
-        end else if (j > i) begin
-          blocked = blocked | (free_slot[j] && !older[pair(i, j)]);
-        end
-      end
-      candidate[i] = free_slot[i] && !blocked;
+    for (int j = 0; j < OLDEST; j++) begin
+      candidate[j] = 4'(j) < oldest_count && free_slot[oldest_slot[j]];
     end
+    release_first = candidate & ~(candidate - OLDEST'(1));
     release_valid = release_enable && candidate != '0;
     release_slot = '0;
-    for (int s = 0; s < SLOTS; s++) begin
-      release_slot = release_slot | (6'(s) & {6{candidate[s]}});
+    for (int j = 0; j < OLDEST; j++) begin
+      release_slot = release_slot | (oldest_slot[j] & {6{release_first[j]}});
     end
-    release_select = release_valid ? candidate : '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      release_select[s] = release_valid && release_slot == 6'(s);
+    end
   end
 
   // the four head slots are registered so allocation starts from flops, and they are refilled from the eight
@@ -550,31 +543,58 @@ module vaf_index_test #(
     end
   end
 
-  // allocation order
-  // a slot at the head of the FIFO is made newer than every other in each cycle it waits there, so it is the newest
-  // when a miss takes it, and the head slots are ordered as misses take them. Only live slots are compared, so the
-  // order of a released slot does not matter, it needs no reset, and go is kept out of these flops.
-  logic [SLOTS-1:0]      at_head;
-  logic [SLOTS-1:0][1:0] head_rank;
+  // oldest live slots
+  // a release closes its gap, and the window refills from the FIFO entry that holds the next oldest live slot,
+  // or from the slots taken this cycle while every live slot fits in the window
+  logic [5:0]        live_count;
+  logic [5:0]        next_oldest;
+  logic [OLDEST-1:0] shift_down;
+  logic [3:0]        kept_count;
+
+  assign live_count = 6'(SLOTS) - fifo_count;
 
   always_comb begin
-    for (int s = 0; s < SLOTS; s++) begin
-      at_head[s] = 1'b0;
-      head_rank[s] = '0;
-      for (int k = 0; k < 4; k++) begin
-        at_head[s] = at_head[s] | head_select[k][s];
-        head_rank[s] = head_rank[s] | (2'(k) & {2{head_select[k][s]}});
+    logic [5:0] position;
+    position = slot_add(slot_add(fifo_tail, 3'd4), 3'd4);
+    next_oldest = '0;
+    for (int e = 0; e < SLOTS; e++) begin
+      if (position == 6'(e)) begin
+        next_oldest = fifo[e];
       end
+    end
+    shift_down = '0;
+    for (int j = 0; j < OLDEST; j++) begin
+      shift_down[j] = release_valid && (release_first & OLDEST'((1 << (j + 1)) - 1)) != '0;
+    end
+    kept_count = oldest_count - 4'(release_valid);
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      oldest_count <= '0;
+    end else if (live_count > 6'(OLDEST)) begin
+      oldest_count <= 4'(OLDEST);
+    end else begin
+      oldest_count <= 4'(OLDEST) < kept_count + 4'(allocate_count) ? 4'(OLDEST) : kept_count + 4'(allocate_count);
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int i = 0; i < SLOTS; i++) begin
-      for (int j = i + 1; j < SLOTS; j++) begin
-        if (at_head[i] || at_head[j]) begin
-          older[pair(i, j)] <= !at_head[i] || (at_head[j] && head_rank[i] < head_rank[j]);
+    for (int j = 0; j < OLDEST; j++) begin
+      logic [5:0] entry;
+      entry = j + 1 < OLDEST && shift_down[j] ? oldest_slot[(j + 1) % OLDEST] : oldest_slot[j];
+      if (4'(j) >= kept_count) begin
+        if (live_count > 6'(OLDEST)) begin
+          entry = next_oldest;
+        end else begin
+          for (int k = 0; k < 4; k++) begin
+            if (4'(j) == kept_count + 4'(k)) begin
+              entry = head_slot[k];
+            end
+          end
         end
       end
+      oldest_slot[j] <= entry;
     end
   end
 
@@ -711,8 +731,14 @@ module vaf_index_test #(
   assert property (@(posedge clk) disable iff (core_reset !== 1'b0) (tag_valid & ~live) == '0)
     else $error("valid tag on a released slot");
 
-  assert property (@(posedge clk) disable iff (core_reset !== 1'b0) $onehot0(candidate))
-    else $error("more than one earliest allocated slot");
+  assert property (@(posedge clk) disable iff (core_reset !== 1'b0)
+                  32'(oldest_count) == (live_count > 6'(OLDEST) ? OLDEST : 32'(live_count)))
+    else $error("oldest slots do not match the live count");
+
+  for (genvar j = 0; j < OLDEST; j++) begin : g_oldest_check
+    assert property (@(posedge clk) disable iff (core_reset !== 1'b0) 4'(j) < oldest_count |-> live[oldest_slot[j]])
+      else $error("oldest slot %0d is not live", j);
+  end
 
   // the launch gate compares counts modulo 512
   assert property (@(posedge clk) disable iff (core_reset !== 1'b0) 9'(miss_count - launch_count) < 9'd128)

@@ -154,7 +154,7 @@ RING_WALK = """  logic [SLOTS-1:0] free_slot;
   logic [4:0][5:0]  examine_slot;
   logic [4:0][SLOTS-1:0] examine_select;
   logic [3:0]       window;
-  logic [3:0]       release_first;
+  logic [3:0]       ring_first;
   logic [5:0]       release_next;
   logic [SLOTS-1:0] release_next_onehot;
 
@@ -168,16 +168,14 @@ RING_WALK = """  logic [SLOTS-1:0] free_slot;
     for (int j = 0; j < 4; j++) begin
       window[j] = |(examine_select[j] & free_slot);
     end
-    release_first[0] = window[0];
-    release_first[1] = window[1] && !window[0];
-    release_first[2] = window[2] && window[1:0] == 2'd0;
-    release_first[3] = window[3] && window[2:0] == 3'd0;
+    ring_first[0] = window[0];
+    ring_first[1] = window[1] && !window[0];
+    ring_first[2] = window[2] && window[1:0] == 2'd0;
+    ring_first[3] = window[3] && window[2:0] == 3'd0;
     release_valid = release_enable && window != 4'd0;
     release_slot = '0;
-    candidate = '0;
     for (int j = 0; j < 4; j++) begin
-      release_slot = release_slot | (examine_slot[j] & {6{release_first[j]}});
-      candidate = candidate | (examine_select[j] & {SLOTS{release_first[j]}});
+      release_slot = release_slot | (examine_slot[j] & {6{ring_first[j]}});
     end
     release_next = examine_slot[4];
     release_select = '0;
@@ -186,9 +184,9 @@ RING_WALK = """  logic [SLOTS-1:0] free_slot;
       release_next = '0;
       release_next_onehot = '0;
       for (int j = 0; j < 4; j++) begin
-        release_next = release_next | (examine_slot[j + 1] & {6{release_first[j]}});
-        release_select = release_select | (examine_select[j] & {SLOTS{release_first[j]}});
-        release_next_onehot = release_next_onehot | (examine_select[j + 1] & {SLOTS{release_first[j]}});
+        release_next = release_next | (examine_slot[j + 1] & {6{ring_first[j]}});
+        release_select = release_select | (examine_select[j] & {SLOTS{ring_first[j]}});
+        release_next_onehot = release_next_onehot | (examine_select[j + 1] & {SLOTS{ring_first[j]}});
       end
     end
   end
@@ -339,10 +337,16 @@ def main():
         # release 1.5's release logic: a pointer walks the slots in ring order, releases the first of four that is
         # live and not excluded, and moves on by four when none is. After a fan the release order leaves the
         # allocation order and the pointer passes slots before they are allocated.
-        block = re.compile(r"  // the earliest allocated slot that is live and not excluded\n.*?\n  end\n", re.S)
+        # the window of oldest slots and its checks go, since the ring walk releases slots outside it
+        block = re.compile(r"  // the earliest allocated slot that is live and not excluded\..*?\n  end\n", re.S)
         text, count = block.subn(lambda match: RING_WALK, text)
-        if count != 1:
-            raise SystemExit("release by allocation order not found in %s" % args.source)
+        window = re.compile(r"  // oldest live slots\n.*?(?=  // assembly state\n)", re.S)
+        text, count_window = window.subn("", text)
+        checks = re.compile(r"  assert property \(@\(posedge clk\) disable iff \(core_reset !== 1'b0\)\n\s*32'\(oldest_count\).*?"
+                            r"\n  end\n", re.S)
+        text, count_checks = checks.subn("", text)
+        if count != 1 or count_window != 1 or count_checks != 1:
+            raise SystemExit("release from the oldest slots not found in %s" % args.source)
     elif args.case == "floorplan_rows":
         # the rows of the northern half are dropped, which halves the core
         heights = [int(y) for y in re.findall(r"^ROW \S+ \S+ \S+ (\S+) ", text, re.M)]

@@ -9,9 +9,11 @@ found when the units first ran together in the testbench, and case 19 in the
 trial synthesis. Cases 20 to 26 were found in the review of the pipeline
 statistics change of release 1.2, cases 27 to 34 in the review of release
 1.3's plan, case 35 in the triage of the strip errors that release 1.2
-left open, cases 36 to 43 in the review of release 1.4's plan, and cases 44 to 48
+left open, cases 36 to 43 in the review of release 1.4's plan, cases 44 to 48
 are defects of release 1.4 found against the requirements and the interface
-specification and mended in release 1.5 (run records bench-01 and route-08). A covering run is either a run of the testbench
+specification and mended in release 1.5 (run records bench-01 and route-08),
+and case 49 is a defect of release 1.5 mended in release 1.6 (run records
+bench-02 and route-09). A covering run is either a run of the testbench
 (``+test=`` and its name) or a flow or sign-off run with a record in the run
 table (synth-01, place-01, place-03, signoff-01).
 
@@ -516,6 +518,18 @@ table (synth-01, place-01, place-03, signoff-01).
        with a count equal to them may stand.
      - case ``place_unconstrained_port`` of ``make check-bad-inputs``
        (route-08)
+   * - 49
+     - Six all-miss fans of 1,024 indices back to back from a core reset,
+       ``SLOTS`` 24, ``RELEASE_AHEAD`` 20. The release pointer walked the
+       slots in ring order, and a fan's first vertex, released late, put the
+       ring out of allocation order, so the pointer passed held slots and
+       slots not yet allocated. Fans after the first ran at 0.71 to 0.85
+       vertex a cycle, and lists and strips after them stayed slow.
+     - major
+     - The release takes the earliest allocated live slot that is not held,
+       from a window of the eight oldest live slots.
+     - ``+test=stream`` (four fans, a list and a strip back to back); case
+       ``release_by_ring_walk``
 
 Found sound in the first review: the 27 bits needed on the setup port, the
 512-bit launch beat, a reorder buffer entry within 128 bits, the macros'

@@ -34,3 +34,4 @@ signoff-16,signoff,52.4,794.6,6.4,,0,14914,76733
 route-08,finish,41.3,,8.1,26,0,15118,81246
 signoff-20,signoff,46.2,786.5,5.3,,0,14997,77105
 signoff-21,signoff,46.2,786.5,5.3,,0,14997,77105
+route-09,finish,37.4,,8.0,45,0,15085,81016

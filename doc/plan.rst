@@ -1105,17 +1105,19 @@ which requests collide.
        names, tokens only for vertices the shader holds, credits within
        ``SLOTS``, everything drains once the index side stops
    * - Index test pipeline
-     - one rule a clock cycle: tags, live bits, released FIFO, release
-       pointer with its four-slot window, held set, primitive assembly's
-       list, strip and fan state with restart, first and last beats, masks
-       and in-beat deduplication, the stage to primitive assembly, the queue
-       and its gate; ``SLOTS`` = 5 (4 for strips and lists), two lanes,
-       ``RELEASE_AHEAD`` = 2, a fan longer than ``SLOTS``, and scripts that
-       continue list, strip and fan draws after ``idx_last``.
+     - one rule a clock cycle: tags, live bits, released FIFO, the live
+       slots in allocation order with the release of the earliest that
+       qualifies, held set, primitive assembly's list, strip and fan state
+       with restart, first and last beats, masks and in-beat deduplication,
+       the stage to primitive assembly, the queue and its gate; ``SLOTS`` =
+       5 (4 for strips and lists), two lanes, ``RELEASE_AHEAD`` = 2, a fan
+       longer than ``SLOTS``, and scripts that continue list, strip and fan
+       draws after ``idx_last``. Slots are renumbered in allocation order
+       after every cycle.
      - every triangle's vertices live and not reallocated when it is formed,
        hits name live slots, no slot released in the cycle its beat names
        it, credits within ``SLOTS``, progress within six cycles while
-       draining
+       draining, allocation order kept in miss order
 
 ``make model`` runs 31 configurations, each cut off at five minutes, and
 ``make -C model full`` five larger ones. Each fix of the slot protocol is
@@ -1139,8 +1141,10 @@ also removed in turn, and the model must then find the counterexample:
    * - held set after the last accepted beat
      - a fan beat with a restart waits, its first vertex is released and
        reused, and a triangle names the reused slot
-   * - pointer moves past the window
-     - the pointer stops at a fan's first vertex and the block deadlocks
+   * - slots of the beat under test held
+     - a list beat that hits the earliest allocated slot is accepted while
+       the release is enabled, and the release takes that slot in the same
+       cycle
 
 The models leave out attribute data, addresses, the line buffer and its
 epochs, AXI, formats, APB, resets, end of draw, the hit-latency admission,
@@ -1153,9 +1157,12 @@ four lanes.
 The models check slots, not winding. A triangle's vertices are checked as a
 set, so a wrong strip winding, such as release 1.2's after a draw continued
 past ``idx_last``, passes every model run and is left to the testbench's
-``draws`` run.
+``draws`` run. Nor do they check the release order. A copy of the pipeline
+model that releases the latest allocated qualifying slot passes every
+configuration of ``make model`` without a changed rule, so the order affects
+only throughput, which the testbench's stream run measures.
 
-.. list-table:: Model results (run model-01)
+.. list-table:: Model results (run model-02)
    :header-rows: 1
    :widths: 25 25 50
 
@@ -1164,12 +1171,12 @@ past ``idx_last``, passes every model run and is left to the testbench's
      - Result
    * - Slot protocol
      - 3,528,410
-     - every check passes in 101 s, and both removed fixes give their
+     - every check passes in 56 s, and both removed fixes give their
        counterexamples
    * - Index test pipeline
-     - 162 to 3,712,581
+     - 162 to 949,396
      - all 22 configurations pass, the largest (strip draws with stalls and
-       a vertex queue of four) in 267 s. The six runs with a fix removed or
+       a vertex queue of four) in 75 s. The six runs with a fix removed or
        a size too small find their counterexamples, and five runs show that
        draws continued after ``idx_last`` form triangles
 

@@ -66,9 +66,9 @@ pipeline_held_waiting_model := index_pipeline
 pipeline_held_waiting_set := SCENARIO=5 HELD_RULE=1 RENUMBER=0
 pipeline_held_waiting_expect := triangle names a reallocated slot
 
-pipeline_pointer_stays_model := index_pipeline
-pipeline_pointer_stays_set := SCENARIO=1 POINTER_SKIPS=0 EXAMINE=1 RENUMBER=0
-pipeline_pointer_stays_expect := no progress while draining
+pipeline_release_hit_model := index_pipeline
+pipeline_release_hit_set := SCENARIO=4 HOLD_BEAT=0 RENUMBER=0
+pipeline_release_hit_expect := slot released in the cycle that a beat hits it
 
 pipeline_token_gate_model := index_pipeline
 pipeline_token_gate_set := SCENARIO=3 TOKEN_GATE=0 RENUMBER=0
@@ -104,7 +104,7 @@ PIPELINE_RUNS := pipeline_fan pipeline_strip pipeline_fan_restart pipeline_strip
   pipeline_list_restart pipeline_strip_draws pipeline_strip_draws_stalls \
   pipeline_strip_draws_stalls_continues $(foreach n,$(SCRIPTS),pipeline_script$(n)) \
   $(foreach n,$(CONTINUATIONS),pipeline_script$(n)_continues) \
-  pipeline_held_late pipeline_held_waiting pipeline_pointer_stays pipeline_token_gate \
+  pipeline_held_late pipeline_held_waiting pipeline_release_hit pipeline_token_gate \
   pipeline_fan_four_slots pipeline_release_ahead_one
 FULL_RUNS := pipeline_list pipeline_fan_draws pipeline_any_topology pipeline_fan_restart_deep \
   pipeline_strip_draws_stalls_deep

@@ -19,7 +19,6 @@ const
   SLOTS: 5;
   LANES: 2;
   RELEASE_AHEAD: 2;
-  EXAMINE: 4;
   QUEUE_DEPTH: 3;
   VERTEX_DEPTH: 4;
   INDICES: 12;
@@ -48,9 +47,8 @@ const
   --      beat in the index test
   HELD_RULE: 2;
 
-  -- release pointer when none of the examined slots can be released:
-  -- 1 moves past them, 0 stays
-  POINTER_SKIPS: 1;
+  -- 1: the slots that the beat in the index test references are held
+  HOLD_BEAT: 1;
 
   -- gate of triangles and tokens: 1 waits for the launch of every earlier
   -- miss, 0 for the latest miss of each slot named
@@ -63,9 +61,9 @@ const
   -- without a first beat, which shows that a run reaches such triangles
   FAIL_ON_CONTINUATION: 0;
 
-  -- 1 renumbers slots from the release pointer after every cycle (and the
-  -- indices of random beats), which keeps states few; 0 keeps the numbers of
-  -- the design, for readable traces
+  -- 1 renumbers slots in allocation order after every cycle (and the
+  -- indices of random beats), which keeps states few; 0 keeps the numbers
+  -- of the design, for readable traces
   RENUMBER: 1;
 
   -- partners: 1 lets setup_ready fall and launches wait in any cycle, 0
@@ -126,9 +124,12 @@ var
   live: array [slot_t] of boolean;
   fifo: array [0..SLOTS-1] of slot_t;
   fifo_count: 0..SLOTS;
-  pointer: slot_t;
   credits: 0..2*SLOTS;
   assembly: assembly_t;
+
+  -- live slots in allocation order, oldest first
+  order: array [0..SLOTS-1] of slot_t;
+  order_count: 0..SLOTS;
 
   -- register stage to primitive assembly, and the state that primitive
   -- assembly itself has recorded (HELD_RULE 0 only)
@@ -221,7 +222,7 @@ begin
     endswitch;
 
   -- strip whose beats end on a hit of the oldest slot, so that primitive
-  -- assembly holds a slot that the release pointer is about to reach
+  -- assembly holds a slot that the release is about to take
   case 2:
     switch n
       case 0: return make_beat(0, false, 1, false, true, false, STRIP);
@@ -643,59 +644,80 @@ begin
   endif;
 end;
 
--- state reduction. Slots are told apart only by the ring order of the
--- release pointer, so they are renumbered from the pointer, which then stays
--- at 0. Random beats take any index, so only the pattern of equal indices
--- matters, and indices are renumbered in order of first use.
+-- state reduction. Slots are told apart only by the state that names them,
+-- so live slots are numbered in allocation order and released slots after
+-- them in FIFO order. Random beats take any index, so only the pattern of
+-- equal indices matters, and indices are renumbered in order of first use.
 
-procedure rotate_vertex(var v: vertex_t);
+procedure renumber_vertex(var v: vertex_t; map: array [slot_t] of slot_t);
 begin
   if !isundefined(v.slot) then
-    v.slot := (v.slot + SLOTS - pointer) % SLOTS;
+    v.slot := map[v.slot];
   endif;
 end;
 
-procedure rotate_assembly(var a: assembly_t);
+procedure renumber_assembly(var a: assembly_t; map: array [slot_t] of slot_t);
 begin
-  rotate_vertex(a.first);
-  rotate_vertex(a.previous);
-  rotate_vertex(a.last);
+  renumber_vertex(a.first, map);
+  renumber_vertex(a.previous, map);
+  renumber_vertex(a.last, map);
 end;
 
-procedure rotate_slots();
+procedure renumber_slots();
 var
+  map: array [slot_t] of slot_t;
   old_tag: array [slot_t] of index_t;
   old_live: array [slot_t] of boolean;
 begin
-  if pointer != 0 then
-    old_tag := tag;
-    old_live := live;
-    for s: slot_t do
-      if isundefined(old_tag[(s + pointer) % SLOTS]) then
-        undefine tag[s];
-      else
-        tag[s] := old_tag[(s + pointer) % SLOTS];
-      endif;
-      live[s] := old_live[(s + pointer) % SLOTS];
-    endfor;
-    for i: 0..SLOTS-1 do
-      if i < fifo_count then
-        fifo[i] := (fifo[i] + SLOTS - pointer) % SLOTS;
-      endif;
-    endfor;
-    for i: 0..VERTEX_DEPTH-1 do
-      if i < rob_count then
-        rob[i] := (rob[i] + SLOTS - pointer) % SLOTS;
-      endif;
-    endfor;
-    rotate_assembly(assembly);
-    if HELD_RULE = 0 then
-      rotate_assembly(recorded);
-      if stage_has_beat then
-        rotate_assembly(stage_assembly);
-      endif;
+  undefine map;
+  for i: 0..SLOTS-1 do
+    if i < order_count then
+      assert isundefined(map[order[i]]) "renumbering is a bijection";
+      map[order[i]] := i;
     endif;
-    pointer := 0;
+  endfor;
+  for i: 0..SLOTS-1 do
+    if i < fifo_count then
+      assert isundefined(map[fifo[i]]) "renumbering is a bijection";
+      map[fifo[i]] := order_count + i;
+    endif;
+  endfor;
+  for s: slot_t do
+    assert !isundefined(map[s]) "renumbering is a bijection";
+    for t: slot_t do
+      assert s = t | map[s] != map[t] "renumbering is a bijection";
+    endfor;
+  endfor;
+
+  old_tag := tag;
+  old_live := live;
+  for s: slot_t do
+    if isundefined(old_tag[s]) then
+      undefine tag[map[s]];
+    else
+      tag[map[s]] := old_tag[s];
+    endif;
+    live[map[s]] := old_live[s];
+  endfor;
+  for i: 0..SLOTS-1 do
+    if i < order_count then
+      order[i] := map[order[i]];
+    endif;
+    if i < fifo_count then
+      fifo[i] := map[fifo[i]];
+    endif;
+  endfor;
+  for i: 0..VERTEX_DEPTH-1 do
+    if i < rob_count then
+      rob[i] := map[rob[i]];
+    endif;
+  endfor;
+  renumber_assembly(assembly, map);
+  if HELD_RULE = 0 then
+    renumber_assembly(recorded, map);
+    if stage_has_beat then
+      renumber_assembly(stage_assembly, map);
+    endif;
   endif;
 end;
 
@@ -728,6 +750,52 @@ begin
   endif;
 end;
 
+-- launches go in miss order, so the live slots whose latest miss still waits
+-- for launch are the newest in the allocation order, in the same order
+function latest_misses_in_order(): boolean;
+var
+  place: 0..SLOTS;
+  later: boolean;
+begin
+  place := order_count;
+  for k: 0..VERTEX_DEPTH-1 do
+    if k < rob_count then
+      later := false;
+      for j: 0..VERTEX_DEPTH-1 do
+        if j > rob_count - 1 - k & j < rob_count then
+          if rob[j] = rob[rob_count - 1 - k] then
+            later := true;
+          endif;
+        endif;
+      endfor;
+      if live[rob[rob_count - 1 - k]] & !later then
+        if place = 0 then
+          return false;
+        endif;
+        place := place - 1;
+        if order[place] != rob[rob_count - 1 - k] then
+          return false;
+        endif;
+      endif;
+    endif;
+  endfor;
+  return true;
+end;
+
+function same_vertex(a: vertex_t; b: vertex_t): boolean;
+begin
+  if isundefined(a.slot) | isundefined(b.slot) then
+    return isundefined(a.slot) & isundefined(b.slot);
+  endif;
+  return a.slot = b.slot & a.reallocated = b.reallocated;
+end;
+
+function same_assembly(a: assembly_t; b: assembly_t): boolean;
+begin
+  return same_vertex(a.first, b.first) & same_vertex(a.previous, b.previous)
+         & same_vertex(a.last, b.last);
+end;
+
 function drained(): boolean;
 begin
   return !beat.valid & stage_count = 0 & !stage_has_beat & queue_count = 0 & rob_count = 0;
@@ -748,18 +816,18 @@ var
   probe: assembly_t;
   scratch: stage_entries_t;
   scratch_count: 0..LANES+1;
-  candidate: slot_t;
   released_slot: slot_t;
+  released_place: 0..SLOTS-1;
   start_fifo_count: 0..SLOTS;
+  start_order_count: 0..SLOTS;
   start_credits: 0..2*SLOTS;
-  start_live: slot_set_t;
   start_recorded: assembly_t;
   misses_up_to: lane_counts_t;
 begin
   progress := false;
   start_fifo_count := fifo_count;
+  start_order_count := order_count;
   start_credits := credits;
-  start_live := live;
   start_recorded := recorded;
   for l: lane_t do
     misses_up_to[l] := 0;
@@ -862,6 +930,8 @@ begin
           mark_reallocated(slot[l]);
           tag[slot[l]] := beat.index[l];
           live[slot[l]] := true;
+          order[order_count] := slot[l];
+          order_count := order_count + 1;
           rob[rob_count] := slot[l];
           rob_count := rob_count + 1;
         endif;
@@ -901,7 +971,7 @@ begin
     else
       hold := held(assembly);
     endswitch;
-    if beat.valid then
+    if beat.valid & HOLD_BEAT = 1 then
       for l: lane_t do
         if !isundefined(slot[l]) then
           hold[slot[l]] := true;
@@ -909,11 +979,13 @@ begin
       endfor;
     endif;
 
-    for i: 0..EXAMINE-1 do
-      if isundefined(released_slot) then
-        candidate := (pointer + i) % SLOTS;
-        if start_live[candidate] & !hold[candidate] then
-          released_slot := candidate;
+    -- the slots live at the start of the cycle lead the order, ahead of any
+    -- that this cycle's misses took
+    for i: 0..SLOTS-1 do
+      if i < start_order_count then
+        if !hold[order[i]] & isundefined(released_slot) then
+          released_slot := order[i];
+          released_place := i;
         endif;
       endif;
     endfor;
@@ -930,7 +1002,13 @@ begin
       undefine tag[released_slot];
       fifo[fifo_count] := released_slot;
       fifo_count := fifo_count + 1;
-      pointer := (released_slot + 1) % SLOTS;
+      for i: 0..SLOTS-2 do
+        if i >= released_place & i + 1 < order_count then
+          order[i] := order[i+1];
+        endif;
+      endfor;
+      order_count := order_count - 1;
+      undefine order[order_count];
 
       new_stage[new_count].kind := TOKEN;
       if TOKEN_GATE = 1 then
@@ -944,8 +1022,6 @@ begin
       endif;
       new_count := new_count + 1;
       progress := true;
-    elsif POINTER_SKIPS = 1 then
-      pointer := (pointer + EXAMINE) % SLOTS;
     endif;
   endif;
 
@@ -995,10 +1071,10 @@ begin
   endif;
 
   if RENUMBER = 1 then
+    renumber_slots();
     if SCENARIO = 0 then
       renumber_indices();
     endif;
-    rotate_slots();
   endif;
 
   if draining & !drained() then
@@ -1020,7 +1096,8 @@ begin
     fifo[s] := s;
   endfor;
   fifo_count := SLOTS;
-  pointer := 0;
+  undefine order;
+  order_count := 0;
   credits := SLOTS;
   undefine assembly;
   switch RANDOM_TOPOLOGY
@@ -1094,3 +1171,18 @@ invariant "every slot is either live or released"
   forall s: slot_t do
     live[s] != (exists i: 0..SLOTS-1 do i < fifo_count & fifo[i] = s end)
   end;
+
+invariant "allocation order holds exactly the live slots"
+  order_count + fifo_count = SLOTS
+  & forall s: slot_t do
+      live[s] = (exists i: 0..SLOTS-1 do i < order_count & order[i] = s end)
+    end;
+
+invariant "misses waiting for launch follow the allocation order"
+  latest_misses_in_order();
+
+-- primitive assembly's own state lags the index test's copy by the stage
+invariant "recorded state follows the index test"
+  HELD_RULE != 0
+  | (stage_has_beat ? same_assembly(stage_assembly, assembly)
+                    : same_assembly(recorded, assembly));

@@ -13,7 +13,7 @@ in the vaf interface specification. This document gives what the GPU level
 needs to place, connect, time, test and power the copies.
 
 Figures from layout and sign-off name the sign-off run that made them (run
-record signoff-20, release 1.5; release 1.4's came from signoff-15, release
+record signoff-22, release 1.6; release 1.5's came from signoff-20, release 1.4's from signoff-15, release
 1.3's from signoff-10, release
 1.2's from signoff-08 and release 1.1's from signoff-06). Figures marked (estimate) rest on the
 register file macros, whose timing view is typical-only and whose power is an
@@ -58,15 +58,86 @@ its own derates to those, as to any cell. The ``shift`` mode can also be timed
 flat from the routed netlist, its SPEF and the ``shift`` SDC. Each model was
 checked port by port against the open timer that reproduces sign-off's port
 slacks on the routed layout, with the derates on the inputs' checks and none
-on the outputs (``make check-views``; figures from release 1.5's layout,
-route-08): no late arc lies more than 0.78 ps below flat timing, every early
-arc is 0.12 to 1.08 ps earlier than flat timing, and setup and hold checks lie
-within 0.19 ps optimistic and 14.58 ps pessimistic of it. The
+on the outputs (``make check-views``; figures from release 1.6's layout,
+route-09): no late arc lies more than 1.04 ps below flat timing, every early
+arc is 0.07 to 6.89 ps earlier than flat timing, and setup and hold checks lie
+within 0.15 ps optimistic and 16.71 ps pessimistic of it. The
 models take the slews that sign-off's timer gives gates with an input that the
 mode holds constant (in the ``shift`` mode, the last gate before
 ``apb_ready``), so they agree with flat timing there. Each output's buffer
-stands within 5.24 um of its pin, since the models leave that wire out of the
+stands within 5.78 um of its pin, since the models leave that wire out of the
 clock-to-output arc.
+
+Changes in release 1.6
+======================
+
+Release 1.6 mends one defect of release 1.5's index test and was laid out
+again by the main flow, from synthesis to GDS, on the frozen outline, signal
+pins and power grid, with the same spare cell mix and grid. The ports,
+registers and slot protocol are release 1.5's.
+
+For the driver team
+-------------------
+
+- All-miss draws now run at one vertex a cycle whatever draws came before. In
+  releases 1.0 to 1.5, after fan draws at ``SLOTS`` 24 and ``RELEASE_AHEAD``
+  20, later fans fell to 0.71 to 0.85 vertex a cycle, and lists and strips
+  after them stayed slow until a core reset.
+- Slots are now released in the order in which misses took them, passing over
+  slots that primitive assembly still holds. Which indices hit after a
+  release, and the slot numbers, were never predictable from the ports and
+  still are not.
+
+For integration
+---------------
+
+- The abstract is unchanged (the LEF equals the committed one byte for byte),
+  so the GPU's floorplan, grid and bumps need no change. Every cell was placed
+  anew, so test patterns must be generated again from the new routed netlist,
+  and the copies must be timed with the new models. The largest changes are
+  at ``setup_data[18]``, whose output comes 109.8 ps earlier at SS, at
+  ``apb_ready``, 96.5 ps later from ``pclk`` at SS, and at ``idx_mask[3]``,
+  whose setup requirement at SS rises by 87.8 ps to 42.1 ps. Every port
+  meets its budget in sign-off (signoff-22).
+
+.. list-table:: Largest changes of the timing models from release 1.5 (ps)
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Model
+     - Output later (late arc)
+     - Output later (early arc)
+     - Hold, largest change
+     - Setup, largest change
+   * - ``func`` SS
+     - -109.8 ``setup_data[18]``, mean -7.0
+     - -105.0 ``setup_data[18]``, mean -8.2
+     - -53.7 ``axi_rdata[196]``, mean -6.2
+     - +87.8 ``idx_mask[3]``, mean -0.8
+   * - ``func`` TT
+     - -74.5 ``setup_data[18]``, mean -3.7
+     - -71.3 ``setup_data[18]``, mean -4.9
+     - +37.6 ``apb_wdata[31]``, mean -4.6
+     - +52.8 ``idx_mask[3]``, mean +0.0
+   * - ``func`` FF
+     - -54.8 ``setup_data[18]``, mean -2.1
+     - -51.8 ``setup_data[18]``, mean -3.1
+     - +28.9 ``apb_wdata[16]``, mean -4.7
+     - -37.1 ``idx_index[117]``, mean +0.5
+   * - ``shift`` SS
+     - -109.8 ``setup_data[18]``, mean -7.0
+     - -105.0 ``setup_data[18]``, mean -8.2
+     - -53.7 ``axi_rdata[196]``, mean -6.2
+     - +87.8 ``idx_mask[3]``, mean -0.9
+   * - ``shift`` FF
+     - -54.8 ``setup_data[18]``, mean -2.1
+     - -51.8 ``setup_data[18]``, mean -3.1
+     - +28.9 ``apb_wdata[16]``, mean -4.7
+     - -37.1 ``idx_index[117]``, mean +0.5
+
+``scripts/compare_models.py`` gives these from the committed models of both
+releases (release 1.5's from commit 79e860d), at zero slew and 10 fF. Every arc
+of release 1.5's models is still there.
 
 Changes in release 1.5
 ======================
@@ -584,11 +655,11 @@ Uncertainty is 30 ps for setup and 8 ps for hold on both clocks, with a 5%
 on-chip variation derate on cells and wires and 10% on the register file
 macros.
 
-The block's clock tree is balanced inside the block. In signoff-20 its mean
-latency from the ``clk`` pin to the registers was 246.4 ps at SS, 184.0 ps at
-TT and 149.3 ps at FF, and 102.9 ps, 76.6 ps and 61.7 ps from ``pclk``. The
-skew of ``clk`` at the registers was 25.0 ps, and the port registers lay
-within 14.7 ps of the mean.
+The block's clock tree is balanced inside the block. In signoff-22 its mean
+latency from the ``clk`` pin to the registers was 242.9 ps at SS, 181.1 ps at
+TT and 146.8 ps at FF, and 135.7 ps, 101.0 ps and 81.3 ps from ``pclk``. The
+skew of ``clk`` at the registers was 28.3 ps, and the port registers lay
+within 13.6 ps of the mean.
 
 Resets
 ======
@@ -760,22 +831,22 @@ their output registers in the cycle they arrive. ``launch_ready`` goes
 furthest, through the converter's three stages. No output depends on an input
 in the same cycle.
 
-.. list-table:: Block figures, signoff-20
+.. list-table:: Block figures, signoff-22
    :header-rows: 1
    :widths: 60 40
 
    * - Figure
      - Value
    * - Worst setup slack, ``func``, SS
-     - +46.2 ps, in the fetch generator's address stage
+     - +44.4 ps, in the fetch generator's address stage
    * - Worst hold slack, ``func``, FF
-     - +5.3 ps, at a line buffer macro's write address
+     - +5.9 ps, at a line buffer macro's write data
    * - ``clk`` skew at the registers
-     - 25.0 ps
+     - 28.3 ps
    * - Port registers, farthest from the mean arrival
-     - 14.7 ps
+     - 13.6 ps
    * - Clock slew at the registers, TT
-     - 37.0 ps
+     - 33.7 ps
 
 Scan
 ====
@@ -784,7 +855,7 @@ Every flop is on one of 16 scan chains. Chains 0 to 14 shift on ``clk`` and
 chain 15 on ``pclk``. Each chain's ``scan_in`` and ``scan_out`` pins lie side by
 side on the south edge, the ``clk`` chains from west to east in the order of
 the strips they run through and chain 15 at the west end. The chain lengths
-below are those of release 1.5's layout (route-08), whose placement stage
+below are those of release 1.6's layout (route-09), whose placement stage
 stitched every flop anew. The 57 spare flops are on no chain.
 
 .. list-table:: Chains
@@ -795,11 +866,11 @@ stitched every flop anew. The 57 spare flops are on no chain.
      - Clock
      - Flops each
      - Output
-   * - 0 to 6, 8 to 13
+   * - 1, 3, 4, 6, 8, 9, 11, 13, 14
      - ``clk``
-     - 1,033
+     - 1,035
      - inverted
-   * - 7, 14
+   * - 0, 2, 5, 7, 10, 12
      - ``clk``
      - 1,034
      - not inverted
@@ -808,7 +879,7 @@ stitched every flop anew. The 57 spare flops are on no chain.
      - 90
      - not inverted
 
-The chains hold 15,587 flops. The longest ``clk`` chain loads in 10.34 us at
+The chains hold 15,609 flops. The longest ``clk`` chain loads in 10.35 us at
 the 10 ns shift clock. The ASAP7 scan flop (SDFH) has only an inverted output, so every
 stage inverts and a chain with an odd number of flops delivers its input
 inverted. The pattern generator must take each flop's polarity from the routed
@@ -887,20 +958,20 @@ lie at x 126.418 to 141.418 and 132.418 to 135.418, under the site at x 133.92.
      - Value
      - Run
    * - Power in the virus window, TT (estimate)
-     - 54.8 mW, about 78 mA per rail at 0.7 V
-     - signoff-20
+     - 55.0 mW, about 79 mA per rail at 0.7 V
+     - signoff-22
    * - Of that, the ten register file macros (estimate)
      - 30.2 mW
-     - signoff-20
+     - signoff-22
    * - Static drop from the block's bumps to its cells, virus window (estimate)
-     - VDD 1.08% (7.6 mV), VSS 1.13% (7.9 mV)
-     - signoff-20
+     - VDD 1.07% (7.5 mV), VSS 1.12% (7.9 mV)
+     - signoff-22
    * - The same at 1.25 times virus power (estimate)
-     - VDD 1.35%, VSS 1.41%
-     - signoff-20
+     - VDD 1.33%, VSS 1.40%
+     - signoff-22
    * - Worst clock cell or macro, virus window (estimate)
-     - VDD 1.08%, VSS 1.13%, both at macro clock buffers
-     - signoff-20
+     - VDD 1.07%, VSS 1.12%, both at macro clock buffers
+     - signoff-22
 
 The power figure is averaged over the virus window, the steady phase of the
 virus run between the markers that its testbench prints (1,311 to 4,193 ns of

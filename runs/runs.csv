@@ -35,3 +35,4 @@ route-08,finish,41.3,,8.1,26,0,15118,81246
 signoff-20,signoff,46.2,786.5,5.3,,0,14997,77105
 signoff-21,signoff,46.2,786.5,5.3,,0,14997,77105
 route-09,finish,37.4,,8.0,45,0,15085,81016
+signoff-22,signoff,44.4,758.3,5.9,,0,14965,76875

@@ -8,14 +8,16 @@ launch with their slot. Configuration is over APB4 on its own clock.
 
 ![layout](doc/layout.png)
 
-**Status: release 1.5 is signed off** (commit 79e860d, release run signoff-21). It mends four RTL defects and the
-placement stage's stop on unconstrained endpoints of release 1.4, and is a new layout of the mended RTL built by the
-main flow on the frozen outline, pins and grid, with the 1,346 spare cells (section Release 1.5 below). The recorded
-run signoff-20 (commit b84e0b5) and the release run signoff-21 (depth-one clone beside the lock folder, `build/`
-empty) gave SIGNOFF PASS, and every own check and view check passed. The figures in the table below are
-signoff-20's unless a row names another run; the hand-off views in [views/](views/), the layout picture and the
-drop maps are release 1.5's. The build needs no history. Main continues past the release commit with documents
-only.
+**Status: release 1.6 has passed its recorded sign-off run, and its release run follows.** Release 1.6 mends
+release 1.5's slot release, after which the all-miss stream fell to 0.71 vertex a cycle once fan draws had run,
+and is a new layout of the mended RTL built by the main flow on the frozen outline, pins and grid, with the 1,346
+spare cells (section Release 1.6 below). The recorded run signoff-22 (commit 91ed4f3) gave SIGNOFF PASS, and every
+own check passed on its layout. The figures in the table below are signoff-22's unless a row names another run;
+the hand-off views in [views/](views/), the layout picture and the drop maps are release 1.6's. The build needs no
+history.
+
+**Release 1.5** (commit 79e860d, release run signoff-21) is the last signed-off release and stays buildable from
+its commit (section Release 1.5).
 
 **Release 1.4** (commit c1a1407, release run signoff-16) stays buildable from its commit (section Release 1.4).
 
@@ -50,40 +52,102 @@ that power in brackets.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock, SS 0.63 V 100 C, setup | 943 ps, 30 ps uncertainty, 5% OCV; goal +40 ps since release 1.3 | +46.2 ps slack (release 1.4: +52.4) | signoff-20 | met |
-| Hold at SS and FF | 8 ps uncertainty; goal +5 ps since release 1.3 | +5.3 ps (FF; release 1.4: +6.4) | signoff-20 | met |
-| Shift mode, 100 MHz | 10 ns, 4 ns tester budget on every functional port | +786.5 ps setup, +5.3 ps hold | signoff-20 | met |
-| APB 100 MHz, asynchronous crossings | 943 ps max delay | timed, crossings check passes | signoff-20 | met |
-| Port budgets | index 470, AXI 470/510, launch and setup 380, return 425, APB 4 ns, scan 470 ps | in the SDC, sdc check 23 of 23 | signoff-20 | met |
-| `launch_ready` used unregistered (plan, Port budgets) | 380 ps outside | +161.4 ps setup at SS, +9.9 ps hold at FF (own timer session on signoff-06's parasitics); on later layouts only sign-off's slack check, which times these paths among all others, was run | signoff-06, signoff-20 | met, exception stated |
-| Core clock skew | 80 ps; own with macro pins 72 ps SS, 45 ps FF from release 1.3 | 25.0 ps (sign-off); own with macro pins: 60.3 ps SS, 39.7 ps FF | signoff-20, check-clock-skew | met |
-| Port registers against the mean arrival | 5% of the period (47.2 ps) | 14.7 ps | signoff-20 | met |
-| SLVT share | at most 35% | 2.3% of the final netlist (own) | check-slvt-final | met |
-| Power, virus window, TT | none (macros 3 mW each) | 54.8 mW, 30.2 mW of it in the ten macros (estimate) | signoff-20 | measured |
-| Static IR drop, VDD | 3% at 1.25 x virus power (2.4% at it) | 1.08% (1.35%) | signoff-20 | met |
-| Static IR drop, VSS | 3% at 1.25 x virus power (2.4% at it) | 1.13% (1.41%) | signoff-20 | met |
-| IR at clock buffers, clock gates, macros | 2% at 1.25 x virus power (1.6% at it) | VDD 1.08% (1.35%), VSS 1.13% (1.41%), both at macro clock buffers (own) | ir_clock_macro on signoff-20 | met |
-| IR within one bump pitch of the monitor | as above | VDD 0.86%, VSS 0.79% (own) | ir_clock_macro on signoff-20 | met |
-| Release 1.1 on: drop at every cell | 2.0% at 1.25 x virus power (1.6% at it), goal in the configuration | 1.13% (1.41%) | signoff-20 | met |
-| Release 1.1 on: drop at clock buffers, clock gates, macros | 1.5% at 1.25 x virus power (1.2% at it, own) | VDD 1.08% (1.35%), VSS 1.13% (1.41%) | ir_clock_macro on signoff-20 | met |
-| Release 1.1 on: floorplan of release 1.0.1 | outline, signal pins, bump pads, monitor openings | equal (own, 1,188 pins, 7 pads); the LEF equals the committed one byte for byte | check-abstract, check-floorplan on route-08 | met |
-| Miss stream rate | 1 vertex a cycle | 1.0 as a list, a strip and a fan (release 1.4: 0.8 as a strip or fan) | signoff-20 bench stream | met |
-| All-hit rate | 1 triangle a cycle | 1.0 | signoff-20 bench hits | met |
-| All-hit latency | 9 cycles | 9, also while `RELEASE_AHEAD` is raised | signoff-20 bench hits | met |
-| Starting utilization | 47% | 47.56% of the frozen core at the floorplan, 55.59% after routing (own) | check-utilization | met |
-| Scan | full scan, 16 chains; from release 1.4 the clk chains within 5% of each other, spare flops off them | every one of the 16 chains shifts a pattern through, 0 failing; clk chains 1,033 to 1,034 flops (0.10%); 57 spare flops on no chain (own) | check-scan-final | met |
+| Core clock, SS 0.63 V 100 C, setup | 943 ps, 30 ps uncertainty, 5% OCV; goal +40 ps since release 1.3 | +44.4 ps slack (release 1.5: +46.2) | signoff-22 | met |
+| Hold at SS and FF | 8 ps uncertainty; goal +5 ps since release 1.3 | +5.9 ps (FF; release 1.5: +5.3) | signoff-22 | met |
+| Shift mode, 100 MHz | 10 ns, 4 ns tester budget on every functional port | +758.3 ps setup, +5.9 ps hold | signoff-22 | met |
+| APB 100 MHz, asynchronous crossings | 943 ps max delay | timed, crossings check passes | signoff-22 | met |
+| Port budgets | index 470, AXI 470/510, launch and setup 380, return 425, APB 4 ns, scan 470 ps | in the SDC, sdc check 23 of 23 | signoff-22 | met |
+| `launch_ready` used unregistered (plan, Port budgets) | 380 ps outside | +161.4 ps setup at SS, +9.9 ps hold at FF (own timer session on signoff-06's parasitics); on later layouts only sign-off's slack check, which times these paths among all others, was run | signoff-06, signoff-22 | met, exception stated |
+| Core clock skew | 80 ps; own with macro pins 72 ps SS, 45 ps FF from release 1.3 | 28.3 ps (sign-off); own with macro pins: 64.8 ps SS, 44.4 ps FF | signoff-22, check-clock-skew | met |
+| Port registers against the mean arrival | 5% of the period (47.2 ps) | 13.6 ps | signoff-22 | met |
+| SLVT share | at most 35% | 3.0% of the final netlist (own) | check-slvt-final | met |
+| Power, virus window, TT | none (macros 3 mW each) | 55.0 mW, 30.2 mW of it in the ten macros (estimate) | signoff-22 | measured |
+| Static IR drop, VDD | 3% at 1.25 x virus power (2.4% at it) | 1.07% (1.33%) | signoff-22 | met |
+| Static IR drop, VSS | 3% at 1.25 x virus power (2.4% at it) | 1.12% (1.40%) | signoff-22 | met |
+| IR at clock buffers, clock gates, macros | 2% at 1.25 x virus power (1.6% at it) | VDD 1.07% (1.33%), VSS 1.12% (1.40%), both at macro clock buffers (own) | ir_clock_macro on signoff-22 | met |
+| IR within one bump pitch of the monitor | as above | VDD 0.87%, VSS 0.80% (own) | ir_clock_macro on signoff-22 | met |
+| Release 1.1 on: drop at every cell | 2.0% at 1.25 x virus power (1.6% at it), goal in the configuration | 1.12% (1.40%) | signoff-22 | met |
+| Release 1.1 on: drop at clock buffers, clock gates, macros | 1.5% at 1.25 x virus power (1.2% at it, own) | VDD 1.07% (1.33%), VSS 1.12% (1.40%) | ir_clock_macro on signoff-22 | met |
+| Release 1.1 on: floorplan of release 1.0.1 | outline, signal pins, bump pads, monitor openings | equal (own, 1,188 pins, 7 pads); the LEF equals the committed one byte for byte | check-abstract, check-floorplan on route-09 | met |
+| Miss stream rate | 1 vertex a cycle | 1.0 as a list, a strip and a fan, also after earlier fan draws (release 1.5: 0.71 after fans) | signoff-22 bench stream | met |
+| All-hit rate | 1 triangle a cycle | 1.0 | signoff-22 bench hits | met |
+| All-hit latency | 9 cycles | 9, also while `RELEASE_AHEAD` is raised | signoff-22 bench hits | met |
+| Starting utilization | 47% | 47.54% of the frozen core at the floorplan, 55.47% after routing (own) | check-utilization | met |
+| Scan | full scan, 16 chains; from release 1.4 the clk chains within 5% of each other, spare flops off them | every one of the 16 chains shifts a pattern through, 0 failing; clk chains 1,034 to 1,035 flops (0.10%); 57 spare flops on no chain (own) | check-scan-final | met |
 | Control outputs after reset | never unknown | 0 unknown edges (own, four-state) | check-control-x | met |
-| Coverage | 90% of lines and branches | 99.84% lines, 99.57% branches | signoff-20 | met |
-| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | signoff-20 | met |
-| Cells | about 50,000 (lock: 100,000) | 68,143 at synthesis, SLOTS 24; 77,105 placed in the layout, 1,346 of them spares | signoff-20 | above the plan |
+| Coverage | 90% of lines and branches | 99.84% lines, 99.58% branches | signoff-22 | met |
+| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | signoff-22 | met |
+| Cells | about 50,000 (lock: 100,000) | 67,960 at synthesis, SLOTS 24; 76,875 placed in the layout, 1,346 of them spares | signoff-22 | above the plan |
 
 The IR maps of the virus window are [doc/ir/VDD_drop.png](doc/ir/VDD_drop.png) and
-[doc/ir/VSS_drop.png](doc/ir/VSS_drop.png), drawn by `scripts/ir_clock_macro.py` from signoff-20's voltages.
+[doc/ir/VSS_drop.png](doc/ir/VSS_drop.png), drawn by `scripts/ir_clock_macro.py` from signoff-22's voltages.
 The integration notes for the GPU team are [doc/integration.rst](doc/integration.rst).
 
 Open items:
 - The register files have typical timing and an assumed 3 mW each, so paths through them and the power and drop
   figures are estimates, as the notes of every sign-off run say.
+
+## Release 1.6
+
+Release 1.6 mends one defect of release 1.5's RTL and is a new layout of the mended RTL, built by the main flow with
+no ECO stage on the frozen outline, signal pins and power grid, with the same spare cells, output buffers and macro
+lead (run records [runs/bench-02.rst](runs/bench-02.rst) and [runs/route-09.rst](runs/route-09.rst)):
+- The all-miss stream fell to 0.71 vertex a cycle after fan draws at `SLOTS` 24 and `RELEASE_AHEAD` 20, and later
+  lists and strips stayed slow until a core reset. The release pointer walked the slots in ring order, and a fan's
+  first vertex, held for the whole draw, put the ring out of allocation order, so the pointer passed held slots
+  and slots not yet allocated. The index test now releases the earliest allocated live slot that is neither held
+  nor hit by the beat under test, chosen from a window of the eight oldest live slots (plan, section Release).
+- The stream run now also offers four fans, a list and a strip of 1,024 indices back to back after a core reset
+  and fails a draw below one vertex a cycle. On release 1.5's RTL it reads 1.0000, 0.8444, 0.8526, 0.7099, 0.7071
+  and 0.8568; on release 1.6's every draw reads 1.0000. `make check-bench-cases` puts release 1.5's ring walk back
+  into a copy of the mended RTL (`release_by_ring_walk`) and expects stream errors only.
+- With the new release order the hits run's raise rounds no longer caught two of release 1.4's defects restored
+  in copies of the RTL, because the hit set was allocated first and so was released first. The hits run now
+  allocates its fillers ahead of the hit set and adds a list round, and all eleven bench cases fail as they must.
+- The index test pipeline model releases the earliest allocated slot that qualifies (run record
+  [runs/model-02.rst](runs/model-02.rst)); every run passes and every run that must find a counterexample finds
+  it. The models do not check the release order, which only changes throughput.
+
+A first form of the mend kept a pair order of all slots, 276 flops, which put the floorplan at 48.05% of the
+frozen core, outside the own utilization check's 47.0 +- 1.0; with the window the netlist is smaller than release
+1.5's (67,960 cells against 68,143, route-09). What changes for the driver team and for integration is in
+[doc/integration.rst](doc/integration.rst), section Changes in release 1.6.
+
+The recorded run signoff-22 (commit 91ed4f3, `signoff run signoff/vaf.toml -j 8 --record` on route-09 with its
+timing models and spare list committed) ended with SIGNOFF PASS: 29 checks passed, none failed, and it wrote
+`runs/signoff.csv` (run record [runs/signoff-22.rst](runs/signoff-22.rst)). `make checks checks-final` passed on
+route-09 before it, and the Liberty check passed on the committed models.
+
+| Target | Limit | Measured | Run | State |
+|---|---|---|---|---|
+| Sign-off of the new layout | SIGNOFF PASS, no ECO stage, no history | PASS, 29 checks | signoff-22 (recorded) | met |
+| Defect test on release 1.5's RTL | fails | stream run 5 errors (draws 2 to 6 at 0.7071 to 0.8568) | bench-02 | met |
+| Each part put back alone (own) | each run fails with that defect's errors only | 11 of 11 cases fail as they must | check-bench-cases | met |
+| All-miss stream after fan draws | 1 vertex a cycle | 1.0 in each of the six back-to-back draws and the twelve drained ones | signoff-22 bench, stream | met |
+| `setup_slack_ns`, worst over modes and corners (goal) | at least +0.040 | +0.0444 (release 1.5: +0.0462) | signoff-22 | met |
+| `hold_slack_ns`, worst over modes and corners (goal) | at least +0.005 | +0.0059 (release 1.5: +0.0053) | signoff-22 | met |
+| Own skew with macro pins, SS / FF | at most 72 / 45 ps | 64.8 / 44.4 ps (release 1.5: 60.3 / 39.7) | check-clock-skew on route-09 | met |
+| Utilization at the floorplan (own) | 47.0 +- 1.0% | 47.54% | check-utilization on route-09 | met |
+| Timing models against the layout (own Liberty check) | at most 2 ps optimistic, 30 ps pessimistic | late arcs at most 1.04 ps optimistic; setup and hold within 0.15 ps optimistic and 16.71 ps pessimistic | check-liberty on route-09 | met |
+| Abstract against `views/vaf.lef` | equal | byte for byte | route-09 | met |
+| Formal models | every configuration within 300 s | 31 runs of `make model` and 5 of `make -C model full` pass, the largest in 75 s | model-02 | met |
+
+Open in release 1.6, or weak:
+- The own skew with macro pins at FF is 0.6 ps inside its bound of 45 ps, and no other macro lead was tried on this
+  layout.
+- Hold at FF is +5.9 ps against the goal of +5 ps; the router read +8.0 ps, and the repair margins come from
+  route-06's extraction comparison, which was not repeated.
+- The hits run relies on the release taking the earliest allocated slot to keep its hit set through a raise; the
+  specification leaves the release order free, and under another legal order only the check that the rounds
+  together measure some triangles stands. Each of the two latency defects is caught mainly by one fixed round.
+- The formal models do not check the release order: a copy that releases the latest allocated slot passes every
+  configuration. The back-to-back draws run at L = 32 and `RELEASE_AHEAD` 20 only; `SLOTS` 32 and 48 and the
+  sixth fan were measured only in uncommitted copies of the bench (bench-02).
+- The items of release 1.5 below other than its first stay open: the hits run's 100-cycle window before a launch,
+  the hold of token beats not caught by any test, the formats run's left-out results, the line leak check on line
+  60 only, the spare distance (22.70 um against 25 um) with no metal fix made, the output buffers' SLVT size and the
+  Liberty check's 30 ps bound.
+- Power and drop rest on the register files' assumed 3 mW and typical-only views, so they stay estimates.
 
 ## Release 1.5
 
@@ -152,7 +216,7 @@ checkout and every case failed as it must.
 | Abstract against `views/vaf.lef` | equal | byte for byte | check-abstract on route-08 | met |
 
 Open in release 1.5, or weak:
-- A fan at `SLOTS` 24 and `RELEASE_AHEAD` 20 that follows earlier fan draws can fall to 0.8 vertex a cycle: a
+- Mended in release 1.6 (bench-02): a fan at `SLOTS` 24 and `RELEASE_AHEAD` 20 that follows earlier fan draws can fall to 0.8 vertex a cycle: a
   copy of the testbench with a parameter override, not committed, read 0.800 for the sixth of six fans of 1,024
   indices in a row, while the committed stream run's fans read 1.0. The cause is the release pointer's window of
   four slots once an earlier draw's anchor has put the ring out of allocation order, not the token rule, and it

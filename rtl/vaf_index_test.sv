@@ -468,7 +468,11 @@ module vaf_index_test #(
 
   always_comb begin
     for (int j = 0; j < OLDEST; j++) begin
-      candidate[j] = 4'(j) < oldest_count && free_slot[oldest_slot[j]];
+      candidate[j] = 1'b0;
+      for (int s = 0; s < SLOTS; s++) begin
+        candidate[j] = candidate[j] | (oldest_slot[j] == 6'(s) && free_slot[s]);
+      end
+      candidate[j] = candidate[j] && 4'(j) < oldest_count;
     end
     release_first = candidate & ~(candidate - OLDEST'(1));
     release_valid = release_enable && candidate != '0;

@@ -7,7 +7,8 @@ stayed low for later lists and strips until a core reset. The stream run now
 has draws of that kind, which fail on release 1.5's RTL, and the index test's
 release was mended where the cause lies. Figures for release 1.5 come from the
 new testbench on release 1.5's index test (commit 79e860d), those for release
-1.6 from the same testbench on the mended RTL (commit 093be37).
+1.6 from the same testbench on the mended RTL (commit 093be37, whose release
+choice commit cf9acde keeps).
 
 Cause
 -----
@@ -46,8 +47,11 @@ built, each laid out (run record route-09):
   from the tail onwards. The netlist is smaller than release 1.5's (12,769.8
   um2 against 12,775.6) and the floorplan reads 47.54%.
 
-The twelve testbench runs printed the same lines on the second and third
-forms, and so did the draws, topology, backpressure, hits, stream and credits
+The window first read each entry's free bit by indexing with its slot number,
+which the equivalence check's reference took as any value past the last slot;
+commit cf9acde compares the number with every slot instead (run record
+route-10). The twelve testbench runs printed the same lines on the second and
+third forms and on the compare, and so did the draws, topology, backpressure, hits, stream and credits
 runs with seeds 1 to 5. Assertions check that the window's count equals the
 live count up to eight and that every slot in it is live.
 

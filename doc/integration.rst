@@ -13,7 +13,7 @@ in the vaf interface specification. This document gives what the GPU level
 needs to place, connect, time, test and power the copies.
 
 Figures from layout and sign-off name the sign-off run that made them (run
-record signoff-22, release 1.6; release 1.5's came from signoff-20, release 1.4's from signoff-15, release
+record signoff-23, release 1.6; release 1.5's came from signoff-20, release 1.4's from signoff-15, release
 1.3's from signoff-10, release
 1.2's from signoff-08 and release 1.1's from signoff-06). Figures marked (estimate) rest on the
 register file macros, whose timing view is typical-only and whose power is an
@@ -59,13 +59,13 @@ flat from the routed netlist, its SPEF and the ``shift`` SDC. Each model was
 checked port by port against the open timer that reproduces sign-off's port
 slacks on the routed layout, with the derates on the inputs' checks and none
 on the outputs (``make check-views``; figures from release 1.6's layout,
-route-09): no late arc lies more than 1.04 ps below flat timing, every early
-arc is 0.07 to 6.89 ps earlier than flat timing, and setup and hold checks lie
-within 0.15 ps optimistic and 16.71 ps pessimistic of it. The
+route-10): no late arc lies more than 1.40 ps below flat timing, every early
+arc is 0.05 to 1.27 ps earlier than flat timing, and setup and hold checks lie
+within 0.34 ps optimistic and 11.63 ps pessimistic of it. The
 models take the slews that sign-off's timer gives gates with an input that the
 mode holds constant (in the ``shift`` mode, the last gate before
 ``apb_ready``), so they agree with flat timing there. Each output's buffer
-stands within 5.78 um of its pin, since the models leave that wire out of the
+stands within 5.21 um of its pin, since the models leave that wire out of the
 clock-to-output arc.
 
 Changes in release 1.6
@@ -94,11 +94,12 @@ For integration
 - The abstract is unchanged (the LEF equals the committed one byte for byte),
   so the GPU's floorplan, grid and bumps need no change. Every cell was placed
   anew, so test patterns must be generated again from the new routed netlist,
-  and the copies must be timed with the new models. The largest changes are
-  at ``setup_data[18]``, whose output comes 109.8 ps earlier at SS, at
-  ``apb_ready``, 96.5 ps later from ``pclk`` at SS, and at ``idx_mask[3]``,
-  whose setup requirement at SS rises by 87.8 ps to 42.1 ps. Every port
-  meets its budget in sign-off (signoff-22).
+  and the copies must be timed with the new models. The block's clock tree
+  reaches its registers about 24 ps earlier than in release 1.5 at SS, so
+  outputs come on average 25 ps earlier there; the largest change is at
+  ``setup_data[18]``, 152.4 ps earlier at SS. The largest rise of a setup
+  requirement is at ``idx_index[78]``, by 103.9 ps to 47.9 ps at SS. Every
+  port meets its budget in sign-off (signoff-23).
 
 .. list-table:: Largest changes of the timing models from release 1.5 (ps)
    :header-rows: 1
@@ -110,30 +111,30 @@ For integration
      - Hold, largest change
      - Setup, largest change
    * - ``func`` SS
-     - -109.8 ``setup_data[18]``, mean -7.0
-     - -105.0 ``setup_data[18]``, mean -8.2
-     - -53.7 ``axi_rdata[196]``, mean -6.2
-     - +87.8 ``idx_mask[3]``, mean -0.8
+     - -152.4 ``setup_data[18]``, mean -24.5
+     - -147.2 ``setup_data[18]``, mean -24.8
+     - -59.0 ``idx_index[93]``, mean -11.4
+     - +103.9 ``idx_index[78]``, mean +0.3
    * - ``func`` TT
-     - -74.5 ``setup_data[18]``, mean -3.7
-     - -71.3 ``setup_data[18]``, mean -4.9
-     - +37.6 ``apb_wdata[31]``, mean -4.6
-     - +52.8 ``idx_mask[3]``, mean +0.0
+     - -110.2 ``setup_data[18]``, mean -20.1
+     - -106.6 ``setup_data[18]``, mean -20.5
+     - -42.5 ``ret_valid``, mean -10.2
+     - +70.2 ``idx_index[78]``, mean +2.3
    * - ``func`` FF
-     - -54.8 ``setup_data[18]``, mean -2.1
-     - -51.8 ``setup_data[18]``, mean -3.1
-     - +28.9 ``apb_wdata[16]``, mean -4.7
-     - -37.1 ``idx_index[117]``, mean +0.5
+     - -85.2 ``setup_data[18]``, mean -16.3
+     - -82.0 ``setup_data[18]``, mean -16.8
+     - -34.9 ``ret_valid``, mean -9.5
+     - +49.2 ``idx_index[78]``, mean +2.9
    * - ``shift`` SS
-     - -109.8 ``setup_data[18]``, mean -7.0
-     - -105.0 ``setup_data[18]``, mean -8.2
-     - -53.7 ``axi_rdata[196]``, mean -6.2
-     - +87.8 ``idx_mask[3]``, mean -0.9
+     - -152.4 ``setup_data[18]``, mean -24.8
+     - -147.2 ``setup_data[18]``, mean -24.8
+     - -59.0 ``idx_index[93]``, mean -11.4
+     - +103.9 ``idx_index[78]``, mean +0.3
    * - ``shift`` FF
-     - -54.8 ``setup_data[18]``, mean -2.1
-     - -51.8 ``setup_data[18]``, mean -3.1
-     - +28.9 ``apb_wdata[16]``, mean -4.7
-     - -37.1 ``idx_index[117]``, mean +0.5
+     - -85.2 ``setup_data[18]``, mean -16.5
+     - -82.0 ``setup_data[18]``, mean -16.9
+     - -34.9 ``ret_valid``, mean -9.5
+     - +49.2 ``idx_index[78]``, mean +2.9
 
 ``scripts/compare_models.py`` gives these from the committed models of both
 releases (release 1.5's from commit 79e860d), at zero slew and 10 fF. Every arc
@@ -655,11 +656,11 @@ Uncertainty is 30 ps for setup and 8 ps for hold on both clocks, with a 5%
 on-chip variation derate on cells and wires and 10% on the register file
 macros.
 
-The block's clock tree is balanced inside the block. In signoff-22 its mean
-latency from the ``clk`` pin to the registers was 242.9 ps at SS, 181.1 ps at
-TT and 146.8 ps at FF, and 135.7 ps, 101.0 ps and 81.3 ps from ``pclk``. The
-skew of ``clk`` at the registers was 28.3 ps, and the port registers lay
-within 13.6 ps of the mean.
+The block's clock tree is balanced inside the block. In signoff-23 its mean
+latency from the ``clk`` pin to the registers was 222.8 ps at SS, 164.5 ps at
+TT and 132.5 ps at FF, and 137.2 ps, 102.0 ps and 82.0 ps from ``pclk``. The
+skew of ``clk`` at the registers was 33.0 ps, and the port registers lay
+within 12.2 ps of the mean.
 
 Resets
 ======
@@ -831,22 +832,22 @@ their output registers in the cycle they arrive. ``launch_ready`` goes
 furthest, through the converter's three stages. No output depends on an input
 in the same cycle.
 
-.. list-table:: Block figures, signoff-22
+.. list-table:: Block figures, signoff-23
    :header-rows: 1
    :widths: 60 40
 
    * - Figure
      - Value
    * - Worst setup slack, ``func``, SS
-     - +44.4 ps, in the fetch generator's address stage
+     - +47.6 ps, in the fetch generator's address stage
    * - Worst hold slack, ``func``, FF
-     - +5.9 ps, at a line buffer macro's write data
+     - +5.7 ps, from ``axi_rvalid`` to its input register
    * - ``clk`` skew at the registers
-     - 28.3 ps
+     - 33.0 ps
    * - Port registers, farthest from the mean arrival
-     - 13.6 ps
+     - 12.2 ps
    * - Clock slew at the registers, TT
-     - 33.7 ps
+     - 30.0 ps
 
 Scan
 ====
@@ -855,7 +856,7 @@ Every flop is on one of 16 scan chains. Chains 0 to 14 shift on ``clk`` and
 chain 15 on ``pclk``. Each chain's ``scan_in`` and ``scan_out`` pins lie side by
 side on the south edge, the ``clk`` chains from west to east in the order of
 the strips they run through and chain 15 at the west end. The chain lengths
-below are those of release 1.6's layout (route-09), whose placement stage
+below are those of release 1.6's layout (route-10), whose placement stage
 stitched every flop anew. The 57 spare flops are on no chain.
 
 .. list-table:: Chains
@@ -959,19 +960,19 @@ lie at x 126.418 to 141.418 and 132.418 to 135.418, under the site at x 133.92.
      - Run
    * - Power in the virus window, TT (estimate)
      - 55.0 mW, about 79 mA per rail at 0.7 V
-     - signoff-22
+     - signoff-23
    * - Of that, the ten register file macros (estimate)
-     - 30.2 mW
-     - signoff-22
+     - 30.3 mW
+     - signoff-23
    * - Static drop from the block's bumps to its cells, virus window (estimate)
-     - VDD 1.07% (7.5 mV), VSS 1.12% (7.9 mV)
-     - signoff-22
+     - VDD 1.09% (7.6 mV), VSS 1.14% (8.0 mV)
+     - signoff-23
    * - The same at 1.25 times virus power (estimate)
-     - VDD 1.33%, VSS 1.40%
-     - signoff-22
+     - VDD 1.36%, VSS 1.42%
+     - signoff-23
    * - Worst clock cell or macro, virus window (estimate)
-     - VDD 1.07%, VSS 1.12%, both at macro clock buffers
-     - signoff-22
+     - VDD 1.09%, VSS 1.14%, both at macro clock buffers
+     - signoff-23
 
 The power figure is averaged over the virus window, the steady phase of the
 virus run between the markers that its testbench prints (1,311 to 4,193 ns of

@@ -1645,7 +1645,7 @@ synthesized netlist. A further scan flop on ``pclk`` with its own tie cell
 stands at the mean place of the APB registers, for a fix in that domain. Every
 logic cell must lie within 25 um of a complete cluster, in a straight line
 between cell centres, and the farthest lay 22.85 um away in route-06,
-22.75 um in route-07, 22.79 um in route-08 and 22.70 um in route-09, release
+22.75 um in route-07, 22.79 um in route-08 and 22.92 um in route-10, release
 1.6's layout.
 
 One cluster can build any of these alone: a condition of up to about a dozen

@@ -5,9 +5,9 @@ route-09's RTL passed its recorded run (signoff-22), but the equivalence proof
 of continuous integration, which proves the placed netlist equal to the RTL,
 was still searching after 13 minutes on a clean clone of the release commit
 (0913d92), where release 1.5's whole run had taken 8. The reference synthesis
-had warned::
-
-  Warning: [SV-276] rtl/vaf_index_test.sv:471: this read of free_slot can pass the end of [23:0]: simulation gives x there, the netlist any value, another synthesis another one (use 2^n entries, or --undefined)
+had warned that the read of ``free_slot`` at line 471 of the index test can
+pass the end of the vector, where simulation gives X and a netlist any value
+(excerpt in ``tools/logs/window_read_equivalence.txt``).
 
 The window's candidate read ``free_slot[oldest_slot[j]]`` with a 6-bit slot
 number. Only entries below the window's count are used and they always hold

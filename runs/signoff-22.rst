@@ -7,7 +7,13 @@ allocated slot from a window of the eight oldest live slots, through the main
 flow on the frozen outline, pins and grid, with route-08's spare cells, output
 buffers and macro lead), with its timing models and spare list rebuilt and
 committed. The configuration is signoff-20's. It took 38 min and wrote
-``runs/signoff.csv``. No recorded run was stopped or failed for this release.
+``runs/signoff.csv``.
+
+route-09 was not released. The release run on commit 0913d92 was stopped
+during its model build, when continuous integration's equivalence proof of the
+placed netlist was still searching after 13 minutes on an out-of-range read in
+the index test's window (run record route-10). The mended RTL was laid out
+again as route-10, and its recorded run is signoff-23.
 
 ::
 
@@ -189,6 +195,6 @@ of line buffer macros 3 (VDD) and 2 (VSS), at the north edge.
 Not checked here
 ----------------
 
-The hand-off views and their checks, and the project's own checks, are run by
-``make signoff`` in the release run. On this layout the own checks ran before
-this run and passed, and the Liberty check passed on the committed models.
+The hand-off views and their checks were not run on this layout, since its
+release run was stopped. The own checks ran before this run and passed, and
+the Liberty check passed on the committed models.

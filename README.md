@@ -11,8 +11,8 @@ launch with their slot. Configuration is over APB4 on its own clock.
 **Status: release 1.6 has passed its recorded sign-off run, and its release run follows.** Release 1.6 mends
 release 1.5's slot release, after which the all-miss stream fell to 0.71 vertex a cycle once fan draws had run,
 and is a new layout of the mended RTL built by the main flow on the frozen outline, pins and grid, with the 1,346
-spare cells (section Release 1.6 below). The recorded run signoff-22 (commit 91ed4f3) gave SIGNOFF PASS, and every
-own check passed on its layout. The figures in the table below are signoff-22's unless a row names another run;
+spare cells (section Release 1.6 below). The recorded run signoff-23 (commit 51ceaf6) gave SIGNOFF PASS, and every
+own check passed on its layout. The figures in the table below are signoff-23's unless a row names another run;
 the hand-off views in [views/](views/), the layout picture and the drop maps are release 1.6's. The build needs no
 history.
 
@@ -52,35 +52,35 @@ that power in brackets.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock, SS 0.63 V 100 C, setup | 943 ps, 30 ps uncertainty, 5% OCV; goal +40 ps since release 1.3 | +44.4 ps slack (release 1.5: +46.2) | signoff-22 | met |
-| Hold at SS and FF | 8 ps uncertainty; goal +5 ps since release 1.3 | +5.9 ps (FF; release 1.5: +5.3) | signoff-22 | met |
-| Shift mode, 100 MHz | 10 ns, 4 ns tester budget on every functional port | +758.3 ps setup, +5.9 ps hold | signoff-22 | met |
-| APB 100 MHz, asynchronous crossings | 943 ps max delay | timed, crossings check passes | signoff-22 | met |
-| Port budgets | index 470, AXI 470/510, launch and setup 380, return 425, APB 4 ns, scan 470 ps | in the SDC, sdc check 23 of 23 | signoff-22 | met |
-| `launch_ready` used unregistered (plan, Port budgets) | 380 ps outside | +161.4 ps setup at SS, +9.9 ps hold at FF (own timer session on signoff-06's parasitics); on later layouts only sign-off's slack check, which times these paths among all others, was run | signoff-06, signoff-22 | met, exception stated |
-| Core clock skew | 80 ps; own with macro pins 72 ps SS, 45 ps FF from release 1.3 | 28.3 ps (sign-off); own with macro pins: 64.8 ps SS, 44.4 ps FF | signoff-22, check-clock-skew | met |
-| Port registers against the mean arrival | 5% of the period (47.2 ps) | 13.6 ps | signoff-22 | met |
-| SLVT share | at most 35% | 3.0% of the final netlist (own) | check-slvt-final | met |
-| Power, virus window, TT | none (macros 3 mW each) | 55.0 mW, 30.2 mW of it in the ten macros (estimate) | signoff-22 | measured |
-| Static IR drop, VDD | 3% at 1.25 x virus power (2.4% at it) | 1.07% (1.33%) | signoff-22 | met |
-| Static IR drop, VSS | 3% at 1.25 x virus power (2.4% at it) | 1.12% (1.40%) | signoff-22 | met |
-| IR at clock buffers, clock gates, macros | 2% at 1.25 x virus power (1.6% at it) | VDD 1.07% (1.33%), VSS 1.12% (1.40%), both at macro clock buffers (own) | ir_clock_macro on signoff-22 | met |
-| IR within one bump pitch of the monitor | as above | VDD 0.87%, VSS 0.80% (own) | ir_clock_macro on signoff-22 | met |
-| Release 1.1 on: drop at every cell | 2.0% at 1.25 x virus power (1.6% at it), goal in the configuration | 1.12% (1.40%) | signoff-22 | met |
-| Release 1.1 on: drop at clock buffers, clock gates, macros | 1.5% at 1.25 x virus power (1.2% at it, own) | VDD 1.07% (1.33%), VSS 1.12% (1.40%) | ir_clock_macro on signoff-22 | met |
-| Release 1.1 on: floorplan of release 1.0.1 | outline, signal pins, bump pads, monitor openings | equal (own, 1,188 pins, 7 pads); the LEF equals the committed one byte for byte | check-abstract, check-floorplan on route-09 | met |
-| Miss stream rate | 1 vertex a cycle | 1.0 as a list, a strip and a fan, also after earlier fan draws (release 1.5: 0.71 after fans) | signoff-22 bench stream | met |
-| All-hit rate | 1 triangle a cycle | 1.0 | signoff-22 bench hits | met |
-| All-hit latency | 9 cycles | 9, also while `RELEASE_AHEAD` is raised | signoff-22 bench hits | met |
-| Starting utilization | 47% | 47.54% of the frozen core at the floorplan, 55.47% after routing (own) | check-utilization | met |
+| Core clock, SS 0.63 V 100 C, setup | 943 ps, 30 ps uncertainty, 5% OCV; goal +40 ps since release 1.3 | +47.6 ps slack (release 1.5: +46.2) | signoff-23 | met |
+| Hold at SS and FF | 8 ps uncertainty; goal +5 ps since release 1.3 | +5.7 ps (FF; release 1.5: +5.3) | signoff-23 | met |
+| Shift mode, 100 MHz | 10 ns, 4 ns tester budget on every functional port | +796.2 ps setup, +5.7 ps hold | signoff-23 | met |
+| APB 100 MHz, asynchronous crossings | 943 ps max delay | timed, crossings check passes | signoff-23 | met |
+| Port budgets | index 470, AXI 470/510, launch and setup 380, return 425, APB 4 ns, scan 470 ps | in the SDC, sdc check 23 of 23 | signoff-23 | met |
+| `launch_ready` used unregistered (plan, Port budgets) | 380 ps outside | +161.4 ps setup at SS, +9.9 ps hold at FF (own timer session on signoff-06's parasitics); on later layouts only sign-off's slack check, which times these paths among all others, was run | signoff-06, signoff-23 | met, exception stated |
+| Core clock skew | 80 ps; own with macro pins 72 ps SS, 45 ps FF from release 1.3 | 33.0 ps (sign-off); own with macro pins: 54.1 ps SS, 38.0 ps FF | signoff-23, check-clock-skew | met |
+| Port registers against the mean arrival | 5% of the period (47.2 ps) | 12.2 ps | signoff-23 | met |
+| SLVT share | at most 35% | 4.8% of the final netlist (own) | check-slvt-final | met |
+| Power, virus window, TT | none (macros 3 mW each) | 55.0 mW, 30.3 mW of it in the ten macros (estimate) | signoff-23 | measured |
+| Static IR drop, VDD | 3% at 1.25 x virus power (2.4% at it) | 1.09% (1.36%) | signoff-23 | met |
+| Static IR drop, VSS | 3% at 1.25 x virus power (2.4% at it) | 1.14% (1.42%) | signoff-23 | met |
+| IR at clock buffers, clock gates, macros | 2% at 1.25 x virus power (1.6% at it) | VDD 1.09% (1.36%), VSS 1.14% (1.42%), both at macro clock buffers (own) | ir_clock_macro on signoff-23 | met |
+| IR within one bump pitch of the monitor | as above | VDD 0.87%, VSS 0.80% (own) | ir_clock_macro on signoff-23 | met |
+| Release 1.1 on: drop at every cell | 2.0% at 1.25 x virus power (1.6% at it), goal in the configuration | 1.14% (1.42%) | signoff-23 | met |
+| Release 1.1 on: drop at clock buffers, clock gates, macros | 1.5% at 1.25 x virus power (1.2% at it, own) | VDD 1.09% (1.36%), VSS 1.14% (1.42%) | ir_clock_macro on signoff-23 | met |
+| Release 1.1 on: floorplan of release 1.0.1 | outline, signal pins, bump pads, monitor openings | equal (own, 1,188 pins, 7 pads); the LEF equals the committed one byte for byte | check-abstract, check-floorplan on route-10 | met |
+| Miss stream rate | 1 vertex a cycle | 1.0 as a list, a strip and a fan, also after earlier fan draws (release 1.5: 0.71 after fans) | signoff-23 bench stream | met |
+| All-hit rate | 1 triangle a cycle | 1.0 | signoff-23 bench hits | met |
+| All-hit latency | 9 cycles | 9, also while `RELEASE_AHEAD` is raised | signoff-23 bench hits | met |
+| Starting utilization | 47% | 47.69% of the frozen core at the floorplan, 55.61% after routing (own) | check-utilization | met |
 | Scan | full scan, 16 chains; from release 1.4 the clk chains within 5% of each other, spare flops off them | every one of the 16 chains shifts a pattern through, 0 failing; clk chains 1,034 to 1,035 flops (0.10%); 57 spare flops on no chain (own) | check-scan-final | met |
 | Control outputs after reset | never unknown | 0 unknown edges (own, four-state) | check-control-x | met |
-| Coverage | 90% of lines and branches | 99.84% lines, 99.58% branches | signoff-22 | met |
-| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | signoff-22 | met |
-| Cells | about 50,000 (lock: 100,000) | 67,960 at synthesis, SLOTS 24; 76,875 placed in the layout, 1,346 of them spares | signoff-22 | above the plan |
+| Coverage | 90% of lines and branches | 99.84% lines, 99.58% branches | signoff-23 | met |
+| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | signoff-23 | met |
+| Cells | about 50,000 (lock: 100,000) | 68,510 at synthesis, SLOTS 24; 77,808 placed in the layout, 1,346 of them spares | signoff-23 | above the plan |
 
 The IR maps of the virus window are [doc/ir/VDD_drop.png](doc/ir/VDD_drop.png) and
-[doc/ir/VSS_drop.png](doc/ir/VSS_drop.png), drawn by `scripts/ir_clock_macro.py` from signoff-22's voltages.
+[doc/ir/VSS_drop.png](doc/ir/VSS_drop.png), drawn by `scripts/ir_clock_macro.py` from signoff-23's voltages.
 The integration notes for the GPU team are [doc/integration.rst](doc/integration.rst).
 
 Open items:
@@ -91,7 +91,7 @@ Open items:
 
 Release 1.6 mends one defect of release 1.5's RTL and is a new layout of the mended RTL, built by the main flow with
 no ECO stage on the frozen outline, signal pins and power grid, with the same spare cells, output buffers and macro
-lead (run records [runs/bench-02.rst](runs/bench-02.rst) and [runs/route-09.rst](runs/route-09.rst)):
+lead (run records [runs/bench-02.rst](runs/bench-02.rst) and [runs/route-10.rst](runs/route-10.rst)):
 - The all-miss stream fell to 0.71 vertex a cycle after fan draws at `SLOTS` 24 and `RELEASE_AHEAD` 20, and later
   lists and strips stayed slow until a core reset. The release pointer walked the slots in ring order, and a fan's
   first vertex, held for the whole draw, put the ring out of allocation order, so the pointer passed held slots
@@ -108,44 +108,51 @@ lead (run records [runs/bench-02.rst](runs/bench-02.rst) and [runs/route-09.rst]
   [runs/model-02.rst](runs/model-02.rst)); every run passes and every run that must find a counterexample finds
   it. The models do not check the release order, which only changes throughput.
 
-A first form of the mend kept a pair order of all slots, 276 flops, which put the floorplan at 48.05% of the
-frozen core, outside the own utilization check's 47.0 +- 1.0; with the window the netlist is smaller than release
-1.5's (67,960 cells against 68,143, route-09). What changes for the driver team and for integration is in
-[doc/integration.rst](doc/integration.rst), section Changes in release 1.6.
+Two earlier forms did not become the release. A pair order of all slots (276 flops) put the floorplan at 48.05% of
+the frozen core, outside the own utilization check's 47.0 +- 1.0 (route-09). The window that replaced it read each
+entry's free bit by indexing with a 6-bit slot number; its layout route-09 passed its recorded run signoff-22
+([runs/signoff-22.rst](runs/signoff-22.rst)), but the equivalence proof of continuous integration was still
+searching after 13 minutes, because the reference takes a read past the last slot as any value. The release run
+of that commit was stopped, the read became a compare, and route-10 was built from it (route-10). What changes
+for the driver team and for integration is in [doc/integration.rst](doc/integration.rst), section Changes in
+release 1.6.
 
-The recorded run signoff-22 (commit 91ed4f3, `signoff run signoff/vaf.toml -j 8 --record` on route-09 with its
+The recorded run signoff-23 (commit 51ceaf6, `signoff run signoff/vaf.toml -j 8 --record` on route-10 with its
 timing models and spare list committed) ended with SIGNOFF PASS: 29 checks passed, none failed, and it wrote
-`runs/signoff.csv` (run record [runs/signoff-22.rst](runs/signoff-22.rst)). `make checks checks-final` passed on
-route-09 before it, and the Liberty check passed on the committed models.
+`runs/signoff.csv` (run record [runs/signoff-23.rst](runs/signoff-23.rst)). `make checks checks-final` passed on
+route-10 before it, and the Liberty check passed on the committed models. Continuous integration (`.ci/run`, empty
+HOME) passed 7 of 7 in 9 min 10 s on a clean clone of commit cf9acde, which holds route-10's RTL.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Sign-off of the new layout | SIGNOFF PASS, no ECO stage, no history | PASS, 29 checks | signoff-22 (recorded) | met |
+| Sign-off of the new layout | SIGNOFF PASS, no ECO stage, no history | PASS, 29 checks | signoff-23 (recorded) | met |
 | Defect test on release 1.5's RTL | fails | stream run 5 errors (draws 2 to 6 at 0.7071 to 0.8568) | bench-02 | met |
 | Each part put back alone (own) | each run fails with that defect's errors only | 11 of 11 cases fail as they must | check-bench-cases | met |
-| All-miss stream after fan draws | 1 vertex a cycle | 1.0 in each of the six back-to-back draws and the twelve drained ones | signoff-22 bench, stream | met |
-| `setup_slack_ns`, worst over modes and corners (goal) | at least +0.040 | +0.0444 (release 1.5: +0.0462) | signoff-22 | met |
-| `hold_slack_ns`, worst over modes and corners (goal) | at least +0.005 | +0.0059 (release 1.5: +0.0053) | signoff-22 | met |
-| Own skew with macro pins, SS / FF | at most 72 / 45 ps | 64.8 / 44.4 ps (release 1.5: 60.3 / 39.7) | check-clock-skew on route-09 | met |
-| Utilization at the floorplan (own) | 47.0 +- 1.0% | 47.54% | check-utilization on route-09 | met |
-| Timing models against the layout (own Liberty check) | at most 2 ps optimistic, 30 ps pessimistic | late arcs at most 1.04 ps optimistic; setup and hold within 0.15 ps optimistic and 16.71 ps pessimistic | check-liberty on route-09 | met |
-| Abstract against `views/vaf.lef` | equal | byte for byte | route-09 | met |
+| All-miss stream after fan draws | 1 vertex a cycle | 1.0 in each of the six back-to-back draws and the twelve drained ones | signoff-23 bench, stream | met |
+| `setup_slack_ns`, worst over modes and corners (goal) | at least +0.040 | +0.0476 (release 1.5: +0.0462) | signoff-23 | met |
+| `hold_slack_ns`, worst over modes and corners (goal) | at least +0.005 | +0.0057 (release 1.5: +0.0053) | signoff-23 | met |
+| Own skew with macro pins, SS / FF | at most 72 / 45 ps | 54.1 / 38.0 ps (release 1.5: 60.3 / 39.7) | check-clock-skew on route-10 | met |
+| Utilization at the floorplan (own) | 47.0 +- 1.0% | 47.69% | check-utilization on route-10 | met |
+| Equivalence of the placed netlist with the RTL (continuous integration) | proved | EQUIVALENT in 32 s | `.ci/run` on cf9acde | met |
+| Timing models against the layout (own Liberty check) | at most 2 ps optimistic, 30 ps pessimistic | late arcs at most 1.40 ps optimistic; setup and hold within 0.34 ps optimistic and 11.63 ps pessimistic | check-liberty on route-10 | met |
+| Abstract against `views/vaf.lef` | equal | byte for byte | route-10 | met |
 | Formal models | every configuration within 300 s | 31 runs of `make model` and 5 of `make -C model full` pass, the largest in 75 s | model-02 | met |
 
 Open in release 1.6, or weak:
-- The own skew with macro pins at FF is 0.6 ps inside its bound of 45 ps, and no other macro lead was tried on this
-  layout.
-- Hold at FF is +5.9 ps against the goal of +5 ps; the router read +8.0 ps, and the repair margins come from
+- Hold at FF is +5.7 ps against the goal of +5 ps; the router read +8.1 ps, and the repair margins come from
   route-06's extraction comparison, which was not repeated.
 - The hits run relies on the release taking the earliest allocated slot to keep its hit set through a raise; the
   specification leaves the release order free, and under another legal order only the check that the rounds
   together measure some triangles stands. Each of the two latency defects is caught mainly by one fixed round.
 - The formal models do not check the release order: a copy that releases the latest allocated slot passes every
-  configuration. The back-to-back draws run at L = 32 and `RELEASE_AHEAD` 20 only; `SLOTS` 32 and 48 and the
-  sixth fan were measured only in uncommitted copies of the bench (bench-02).
+  configuration. The back-to-back draws run at L = 32 and `RELEASE_AHEAD` 20 only; `SLOTS` 32 and 48 and six fans
+  followed by six strips were measured only in uncommitted copies of the bench, on the window that indexes
+  (bench-02).
+- The plan's stream figures for `RELEASE_AHEAD` 19 and 16 (0.893 and 0.74) come from an earlier testbench; the
+  drained draws of this one read 0.906 to 0.939 and 0.662 to 0.767 on both release 1.5 and release 1.6 (bench-02).
 - The items of release 1.5 below other than its first stay open: the hits run's 100-cycle window before a launch,
   the hold of token beats not caught by any test, the formats run's left-out results, the line leak check on line
-  60 only, the spare distance (22.70 um against 25 um) with no metal fix made, the output buffers' SLVT size and the
+  60 only, the spare distance (22.92 um against 25 um) with no metal fix made, the output buffers' SLVT size and the
   Liberty check's 30 ps bound.
 - Power and drop rest on the register files' assumed 3 mW and typical-only views, so they stay estimates.
 

@@ -38,3 +38,4 @@ route-09,finish,37.4,,8.0,45,0,15085,81016
 signoff-22,signoff,44.4,758.3,5.9,,0,14965,76875
 route-10,finish,40.9,,8.1,43,0,15123,81949
 signoff-23,signoff,47.6,796.2,5.7,,0,15003,77808
+signoff-24,signoff,47.6,796.2,5.7,,0,15003,77808

@@ -8,16 +8,16 @@ launch with their slot. Configuration is over APB4 on its own clock.
 
 ![layout](doc/layout.png)
 
-**Status: release 1.6 has passed its recorded sign-off run, and its release run follows.** Release 1.6 mends
-release 1.5's slot release, after which the all-miss stream fell to 0.71 vertex a cycle once fan draws had run,
-and is a new layout of the mended RTL built by the main flow on the frozen outline, pins and grid, with the 1,346
-spare cells (section Release 1.6 below). The recorded run signoff-23 (commit 51ceaf6) gave SIGNOFF PASS, and every
-own check passed on its layout. The figures in the table below are signoff-23's unless a row names another run;
-the hand-off views in [views/](views/), the layout picture and the drop maps are release 1.6's. The build needs no
-history.
+**Status: release 1.6 is signed off** (commit 80eb33f, release run signoff-24). It mends release 1.5's slot
+release, after which the all-miss stream fell to 0.71 vertex a cycle once fan draws had run, and is a new layout
+of the mended RTL built by the main flow on the frozen outline, pins and grid, with the 1,346 spare cells (section
+Release 1.6 below). The recorded run signoff-23 (commit 51ceaf6) and the release run signoff-24 (depth-one clone
+beside the lock folder, `build/` empty) gave SIGNOFF PASS, and every own check and view check passed. The figures
+in the table below are signoff-23's unless a row names another run; the hand-off views in [views/](views/), the
+layout picture and the drop maps are release 1.6's. The build needs no history. Main continues past the release
+commit with documents only.
 
-**Release 1.5** (commit 79e860d, release run signoff-21) is the last signed-off release and stays buildable from
-its commit (section Release 1.5).
+**Release 1.5** (commit 79e860d, release run signoff-21) stays buildable from its commit (section Release 1.5).
 
 **Release 1.4** (commit c1a1407, release run signoff-16) stays buildable from its commit (section Release 1.4).
 
@@ -120,12 +120,19 @@ release 1.6.
 The recorded run signoff-23 (commit 51ceaf6, `signoff run signoff/vaf.toml -j 8 --record` on route-10 with its
 timing models and spare list committed) ended with SIGNOFF PASS: 29 checks passed, none failed, and it wrote
 `runs/signoff.csv` (run record [runs/signoff-23.rst](runs/signoff-23.rst)). `make checks checks-final` passed on
-route-10 before it, and the Liberty check passed on the committed models. Continuous integration (`.ci/run`, empty
-HOME) passed 7 of 7 in 9 min 10 s on a clean clone of commit cf9acde, which holds route-10's RTL.
+route-10 before it, and the Liberty check passed on the committed models. Release 1.6 is commit 80eb33f, which
+holds that record. Its release run signoff-24 (`make signoff SIGNOFF_FLAGS=--release` from a depth-one clone beside
+the lock folder, with `build/` empty) ended with SIGNOFF PASS: 30 checks passed, none failed, nothing is pending,
+lock compared, rebuilt 8 of 8 and record 21 of 21, and its layout was byte for byte that of signoff-23. Every own
+check and every view check passed in it, and `make` exited 0 after 1 h 39 min (run record
+[runs/signoff-24.rst](runs/signoff-24.rst)). `make check-bad-inputs` (19 faulty inputs) was run on route-10 in the
+main checkout and every case failed as it must. Continuous integration (`.ci/run`, empty HOME) passed 7 of 7 on
+clean clones of commit cf9acde (9 min 10 s), which holds route-10's RTL, and of the release commit (8 min 42 s).
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Sign-off of the new layout | SIGNOFF PASS, no ECO stage, no history | PASS, 29 checks | signoff-23 (recorded) | met |
+| Sign-off of the new layout | SIGNOFF PASS, no ECO stage, no history | PASS, 29 checks; release run 30 checks, record 21 of 21 | signoff-23 (recorded), signoff-24 (release) | met |
+| View checks of the release run | every one passes | LEF, abstract, five timing models, netlist view, SPEF, SDC and drop maps pass | check-views in signoff-24 | met |
 | Defect test on release 1.5's RTL | fails | stream run 5 errors (draws 2 to 6 at 0.7071 to 0.8568) | bench-02 | met |
 | Each part put back alone (own) | each run fails with that defect's errors only | 11 of 11 cases fail as they must | check-bench-cases | met |
 | All-miss stream after fan draws | 1 vertex a cycle | 1.0 in each of the six back-to-back draws and the twelve drained ones | signoff-23 bench, stream | met |
